@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. Each finding below comes with the case that breaks the plan, and the plan was changed for every one of them. A second set of cases (R15 to R17) was found later by reading the plan against the requirements, without running anything, and each was then checked against the design as built. No requirement was eased.
+
+The last column names the bench run (``+test=NAME``) or the run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The output need of 0.63 samples per cycle was read as a need per lane, which gives 1.26 samples per cycle and one view per two readings. A 48 x 128 view is four readings, so 0.63 is exactly the input sample rate, and the range of one to three lanes only holds if it is the total.
+     - The need is 0.63 samples per cycle in total, one view per focal cycle. The goals are 0.63 in total and 0.75 per lane.
+     - ``workload`` prints ``FIGURE out_samples_per_cycle`` and ``FIGURE lane_samples_per_cycle``.
+   * - R2
+     - serious
+     - With bank ``(w + K s) mod 12`` and ``s`` the slot, slots 60 and 0 (readings 1020 and 1024) put word 62 on one bank for every ``K``, because 64 is 4 mod 12. A sample with whole-sample grants then never gets its banks, and the input stalls for good.
+     - The rotation follows the running reading count (``rho = K n mod 12``). Taps are granted one by one and the lane holds those already read. The four taps of one sample fall on four different banks for every ``K`` coprime with 12 (Specification, Bank map and conflicts).
+     - ``window``: a stream across the ring's wrap, starting at a reading index that is not a multiple of 64. The model's exhaustive check of the four banks of a sample.
+   * - R3
+     - serious
+     - The core's ``tck`` logic was reset by ``ijtag_rst_n`` only. After a power up a BIST start bit could come up at 1, take the banks onto the BIST port and spoil the first view, and the core segment's length was unknown when the shell SIB opened.
+     - The core's ``tck`` logic is reset by ``ijtag_rst_n`` AND the sequencer's core reset. The shell SIB stays closed until that reset has ended.
+     - ``bist`` opens the core segment right after power up. The four-state power simulation on the final netlist.
+   * - R4
+     - serious
+     - A toggle handshake in the register bridge falls out of step when one side alone is reset or clamped. After an odd number of accesses a power cycle replays the last write, and an access right after ``core_rst_n`` ends completes OKAY without effect.
+     - Four-phase request and acknowledge with idle level 0, and a core ready level that the clamps force to 0. The shell starts an access only while ready is seen and ends an outstanding one with ERROR if it falls.
+     - ``reset_core`` and ``power``, each after an odd number of accesses and with an access in the first cycle after the reset ends.
+   * - R5
+     - serious
+     - After ``hresetn`` alone the sequencer dropped ``pwr_sw_req`` while the board still showed ``pwr_sw_ack`` high. An immediate power up took the stale acknowledge, opened the clamps, and VDD_SW then fell with the clamps open. A timeout and retry did the same.
+     - ``pwr_sw_req`` rises only while the synchronized acknowledge is low. After a reset or a timeout the sequencer waits for the acknowledge to fall.
+     - ``reset_hclk`` with a slow board switch model, then an immediate power up.
+   * - R6
+     - serious
+     - After an unexpected power loss the clamps hold the core's ``s_axis_tready`` and ``m_axis_tvalid`` at 0. The rule that the output source changes only between views waits for a view end that never comes, and bypass is lost exactly when it is needed.
+     - The boundary rule holds only while the core is on. Once the clamps are set the output leaves the core at once, and the input discards the rest of the current reading.
+     - ``power`` drops ``pwr_sw_ack`` in mid-view and checks that bypass traffic resumes.
+   * - R7
+     - serious
+     - Scan shift moves the sequencer's flops. The core reset toggles and clears the core's chains, the clamp enable zeroes ``scan_out[9:2]``, and ``pwr_sw_req`` chatters.
+     - Under ``test_mode`` the sequencer's outputs are overridden (``pwr_sw_req`` 1, clamps open, clock gate enabled, core reset from ``core_rst_n`` alone).
+     - Scan shift simulation through every chain on the final netlist, with ``pwr_sw_req`` checked constant.
+   * - R8
+     - moderate
+     - The SRAM needs about 1.1 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner. Bank registers on the common tree miss it by 0.55 to 0.75 ns, which costs about 3,300 delay cells.
+     - Each bank's interface registers are clocked from a late branch, about 0.8 ns after the macro's clock pin at the slow corner.
+     - Hold at slow and fast in every mode in the sign-off run, and the hold buffer count in the run record.
+   * - R9
+     - moderate
+     - With every VDD landing on the band, 434 um or more from the shell, about 2.5 mA on Metal5 drops about 0.6%, over the top level's 0.4%.
+     - The westmost VDD tap and the westmost VSS tap land directly over the shell.
+     - Static drop at the top level with the real tap positions as sources.
+   * - R10
+     - moderate
+     - The core's unit estimates add up to 28,000 and not 28,500, and had no allowance for scan, tree and repair.
+     - Estimates are stated as synthesized cells (core 28,000, shell 2,800), with 15 to 25% added after synthesis.
+     - Cell count at the first synthesis, with ``LANES`` set from it.
+   * - R11
+     - moderate
+     - A march started during rebinning corrupts banks that the window still marks complete, and the datasheet forbids any access in the cycle before and after ``A_BIST_EN`` changes.
+     - A march starts only while rebinning is disabled and the core is idle. A finished march leaves the window empty.
+     - ``bist`` requests a march during rebinning and checks the refusal.
+   * - R12
+     - moderate
+     - Rebinning resumed after a long bypass run finds slots with readings thousands of readings old, or waits for ever for readings that never come.
+     - Every entry to rebinning starts from an empty window. Leaving rebinning drops the views that can no longer complete.
+     - ``window`` switches rebin, bypass and rebin in mid-stream.
+   * - R13
+     - moderate
+     - The SIB hold was forced from ``hclk`` while the TAP could be shifting through the open core segment, which shortens the path in mid Shift-DR.
+     - Power down needs the shell SIB closed. The hold reaches the SIB through a ``tck`` synchronizer and acts only outside Shift-DR.
+     - ``bist`` requests power down with the core segment open.
+   * - R14
+     - moderate
+     - If a view spans all 64 readings, the writer waits for each view to finish and the front end must buffer about 640 beats a view.
+     - The largest view span follows from the tables' range and is at most 60 readings (Specification, Largest view span).
+     - ``window`` checks that ``s_axis_tready`` stays high at the sustained rate.
+   * - R15
+     - serious
+     - ``hresetn`` alone, or a fall of ``pwr_sw_ack``, set the clamps and the core reset at once from ``hclk`` or asynchronously. The core's ``s_axis_tready`` and ``m_axis_tvalid`` then fall at any point of a ``core_clk`` cycle, while the shell's skid registers and source select, which are not in reset, sample them. One register can see ready at 1 and the next at 0, losing or repeating a beat. Zero-delay simulation and timing both miss it.
+     - The stream clamps are set by a ``core_clk`` register fed through a synchronizer, which ``hresetn`` does not reset. The core reset is asserted only once those clamps are set.
+     - ``reset_hclk`` and ``power`` (bypass traffic continues with every beat in order), and the crossing check in the sign-off run.
+   * - R16
+     - moderate
+     - ``core_rst_n`` alone clears the geometry tables, which are core registers, while the shell and its register file keep rebinning selected. The core would resume with reset tables and send complete views of wrong data.
+     - Any core reset clears the tables, the rebinning enable and ``TABLES_VALID``. Rebinning can be enabled again only after all 52 table registers have been written again.
+     - ``reset_core``.
+   * - R17
+     - moderate
+     - A core reset of one ``core_clk`` cycle during an outstanding write ends before the shell has seen ready fall. The core's request synchronizer then still sees the request at 1 after its reset and performs the write that the shell has already ended with ERROR.
+     - After any reset the core holds ready low and ignores requests until its request synchronizer has shown the request at 0.
+     - ``bridge``.
