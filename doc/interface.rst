@@ -69,7 +69,7 @@ The shell routes each input reading either to bypass or to the core, and chooses
 - The input follows the core's rebinning level (``CORE_STATUS.ENABLE`` as the shell sees it through the clamps). The choice changes only between readings, after a beat with ``s_axis_tlast``.
 - While the core is on, the output changes source only between readings (bypass) and views (core). It changes from bypass to core once the last bypass beat has left. It changes from core to bypass once the core has left rebinning and has emitted its last complete view.
 - Once the clamps are set (power down, ``hresetn``, or a fall of ``pwr_sw_ack``) the output leaves the core at once. A view cut this way ends without ``m_axis_tlast``, and the next output beat is the first beat of a bypass reading. If the input was routed to the core, the rest of the current reading up to its ``s_axis_tlast`` is accepted and discarded, and the next reading goes to bypass.
-- While rebinning is being left, input readings that go to bypass wait in the bypass registers until the core's last view has left, so ``s_axis_tready`` can be 0 for up to one view's output time.
+- While rebinning is being left, input readings that go to bypass wait in the bypass registers until the core's last complete view has left. The window can hold up to ``(64 - 4 * SPAN) / 4 + 1`` complete views, so ``s_axis_tready`` can be 0 for that many views' output time (about 70 us a view with one lane).
 
 Rebinning
 ~~~~~~~~~
@@ -195,7 +195,7 @@ Port            Dir  Function
 ``ijtag_so``    out  scan out
 =============== ==== ====================================================
 
-All registers change on the rising edge of ``tck`` while ``ijtag_sel`` is 1, and ``ijtag_so`` changes only on that edge. Capture, shift and update are exclusive. The segment is a chain of segment insertion bits (SIBs). A SIB is one shift bit and an update bit. When its update bit is 1 (open), the segment behind it is inserted ahead of the shift bit, so the path is ``si`` to the segment, the segment to the shift bit, and the shift bit to ``so``. Capture loads a SIB's shift bit with its update bit.
+All registers change on the rising edge of ``tck`` while ``ijtag_sel`` is 1, and ``ijtag_so`` changes only on that edge. The march status crosses from ``core_clk`` through a synchronizer, so a capture shows a change of ``RUNNING``, ``DONE``, ``FAIL`` or ``REFUSED`` within 10 ``tck`` cycles. Capture, shift and update are exclusive. The segment is a chain of segment insertion bits (SIBs). A SIB is one shift bit and an update bit. When its update bit is 1 (open), the segment behind it is inserted ahead of the shift bit, so the path is ``si`` to the segment, the segment to the shift bit, and the shift bit to ``so``. Capture loads a SIB's shift bit with its update bit.
 
 The shell SIB heads the path. Its segment is the core's. The shell holds the shell SIB closed, and ``ijtag_so`` of the core clamped, while the sequencer is not in ``ON`` and until the core's ``tck`` reset has ended. The hold reaches the SIB through a ``tck`` synchronizer and acts only in a cycle without ``ijtag_se``, so a shift is never cut short.
 

@@ -14,13 +14,27 @@ Rates and sizes
 - A reading is 24 x 64 samples of 16 bits: 1,536 samples, sent as 384 beats of 64 bits.
 - At 0.25 s per rotation and 9,216 readings per rotation, 36,864 readings/s arrive. That is 0.157 beats or 0.629 samples per 90 MHz cycle.
 - One view of 48 x 128 samples (6,144 samples, 1,536 beats) is made for every four readings, one of each focal position, so output samples equal input samples. The output need is 0.63 samples per cycle in total.
-- Each lane peaks at one output sample per cycle and must sustain 0.75. We use two lanes (``LANES`` = 2), which gives 1.5 samples per cycle against the need of 0.63.
+- Each lane peaks at one output sample per cycle and must sustain 0.75, which alone is 19% above the need. ``LANES`` can be 1 to 3, and we set it to 1 from the first synthesis (Cell count and lanes below).
 - The view buffer holds 64 readings, a ring of 64 slots of 384 words, which is 24,576 words of 64 bits. Twelve 2048 x 64 SRAMs hold exactly that.
 
 Largest view span
 ~~~~~~~~~~~~~~~~~
 
 A view reads the readings from its base ``B`` to ``B + 4 * SPAN - 1``, where ``SPAN`` is the number of focal cycles that it covers. The tables give the view position of every column as ``VIEW_OFF + FOCAL_VIEW``, which the geometry clamps to ``256 * (SPAN - 1) - 1``, so the integer part ``mi`` is at most ``SPAN - 2`` and the later tap reading is at most ``B + 4 * (SPAN - 1) + 3``. ``SPAN`` is a 4-bit field limited to 15, so the largest span is 60 readings. It covers the fan-angle spread of the group plus the two-reading kernel. The window then keeps one focal cycle (four readings) free, so the writer can fill the next view's readings while the current view is read and never waits for the lanes at the sustained rate.
+
+Cell count and lanes
+~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is the value, of 1 to 3, that brings the synthesized cells of both levels nearest 32,000. We synthesized ``rbn_core`` with one and with two lanes in the flow's hierarchical synthesis (``make synth``, ABC buffers left out of the count):
+
+=========== ============ ============ ============
+``LANES``   rbn_core     triglav_rbn  Total
+=========== ============ ============ ============
+1           33,565       3,305        36,870
+2           46,193       3,305        49,498
+=========== ============ ============ ============
+
+One lane comes nearest, so ``LANES`` = 1. Three lanes were not synthesized, because they would be further still and the scheduler model shows that they miss 0.75 samples per lane (Throughput below). With one lane, the lane itself is the whole output, and it sustains 0.98 samples per cycle in the bench's workload run, against the 0.63 that the rotation needs and the 0.75 that a lane must sustain. The lanes, the geometry and the packer are each larger than the plan's estimates (the lane's multipliers, the geometry's table lookup per lane and the packer's row buffers), which is why one lane lands where the plan expected two.
 
 Units
 -----
@@ -67,12 +81,12 @@ The writer checks each reading (index, focal position and length) and stalls ``s
 Bank map and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The four taps of an output sample read the readings ``n0`` and ``n0 + 4`` at channels ``c0`` and ``c0 + 1`` of one row. The two channels lie in one word or in adjacent words, so the taps fall on the banks ``b``, ``b + 1``, ``b + 4K`` and ``b + 4K + 1`` (mod 12). For ``K`` coprime with 12, ``4K mod 12`` is 4 or 8, so the four banks always differ and one sample never waits on itself. Two taps in one word share a read, so a sample needs two to four reads. Conflicts arise only between the two lanes and with the writer.
+The four taps of an output sample read the readings ``n0`` and ``n0 + 4`` at channels ``c0`` and ``c0 + 1`` of one row. The two channels lie in one word or in adjacent words, so the taps fall on the banks ``b``, ``b + 1``, ``b + 4K`` and ``b + 4K + 1`` (mod 12). For ``K`` coprime with 12, ``4K mod 12`` is 4 or 8, so the four banks always differ and one sample never waits on itself. Two taps in one word share a read, so a sample needs two to four reads. Conflicts arise only between lanes and with the writer.
 
 Ray geometry
 ~~~~~~~~~~~~
 
-For every output sample the geometry computes, from the tables, the two readings, the two channels, their banks and addresses and the two weights (Interface, section Rebinning). Lane ``i`` takes the rows ``v`` with ``v mod LANES = i`` in raster order, so the two lanes work on the two z focal positions of one row pair. A lane starts a view only when every reading of the view has been written. The lanes may be on different views, and the oldest view that a lane still reads sets the low-water mark for the writer.
+For every output sample the geometry computes, from the tables, the two readings, the two channels, their banks and addresses and the two weights (Interface, section Rebinning). Lane ``i`` takes the rows ``v`` with ``v mod LANES = i`` in raster order. With one lane it takes every row. A lane starts a view only when every reading of the view has been written. The lanes may be on different views, and the oldest view that a lane still reads sets the low-water mark for the writer.
 
 Bank scheduler
 ~~~~~~~~~~~~~~
@@ -114,6 +128,8 @@ K   Denied taps, LANES = 2     Lane samples per cycle, full rate, steady state
 === ========================== ===================================================
 
 ``K`` = 5 has the fewest conflicts, and with two lanes every fan geometry sustains at least 0.879 samples per lane and cycle, 17% above the 0.75 that each lane must sustain. Random tables, which point each column at an unrelated channel and are no real geometry, fall to 0.706. Three lanes collide more often and sustain only 0.61 to 0.68 per lane at the full rate for every ``K``, so ``LANES`` = 3 would miss the lane goal whatever its cell count. The model also checked every residue of the rotation and the slot exhaustively: no two taps of one sample fall on one bank, and no two words of a 64-reading window share a bank word, for every ``K`` coprime with 12.
+
+The bench's workload run (``+test=workload``, ``SPAN`` = 15, input at the full rate) measured 0.9814 output samples per cycle with one lane in steady state, from the first beat of the second view to the last beat of the last view. The model gives 0.938 for one lane on the fan geometries.
 
 The running count must be kept modulo 12 (or wider) for the rotation, and never taken from a counter that wraps at a power of two, because ``2^14 mod 12 = 4`` would break the spacing of the banks at the wrap.
 

@@ -1,6 +1,6 @@
 // Switched partition of the rebinner: view buffer, rebinning datapath and memory test.
 module rbn_core #(
-  parameter int LANES = 2,
+  parameter int LANES = 1,
   parameter int K     = 5
 ) (
   input  logic        core_clk,

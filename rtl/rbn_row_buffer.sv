@@ -34,8 +34,8 @@ module rbn_row_buffer #(
       fill          <= '0;
     end else begin
       if (result_valid) begin
-        phase <= phase + 2'd1;
-        collect[16*phase +: 16] <= result;
+        phase   <= phase + 2'd1;
+        collect <= {result, collect[47:16]};
       end
       if (push) begin
         write_pointer <= write_pointer + 1'b1;

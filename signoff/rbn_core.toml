@@ -1,0 +1,98 @@
+include = "signoff/rbn_core.limits.toml"
+design = "designs/rbn_core.json"
+
+[files]
+synth = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/1_2_yosys.v"
+odb = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/3_place.odb"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[mode]]
+name = "func_on"
+sdc = ["constraints/sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sdc"]
+
+# Port budgets of the partition, counted from the mean clock arrival. The
+# stream ports face the shell's core_clk registers, ijtag_* pass through the
+# shell from the top's ports, and in shift every port faces a 50 ns cycle.
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "reg_rebin"]
+modes = ["func_on", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["ijtag_*"]
+modes = ["func_on", "scan_shift", "mbist"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0                     # a clamp input in the shell and about 100 um of route
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ijtag_rst_n"]
+reason = "both resets are asserted asynchronously and released by u_core_reset and u_tck_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "four-phase request from the shell's hclk bridge, taken by u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the shell while reg_req is high, and taken only once u_regs.u_req_sync shows the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ijtag.g_bank*.u_tdr.start"]
+reason = "START update bits on tck, taken into core_clk by u_ijtag.u_start_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_bank*.u_bist.running", "g_bank*.u_bist.done", "g_bank*.u_bist.fail", "g_bank*.u_bist.refused"]
+reason = "march status levels on core_clk, taken into tck by u_ijtag.u_status_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["g_bank*.u_bist.fail_addr"]
+reason = "captured into the bank's TDR without a synchronizer; it is frozen from the first failure until the next start, and software reads it only once DONE has passed u_ijtag.u_status_sync"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 15:12 and 31:29 are reserved in every core register and ignored on writes"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[12]", "reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]"]
+reason = "bits 15:12 are reserved in every core register and read as 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, open while the launching clock is low"
