@@ -23,7 +23,7 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
      - serious
      - With bank ``(w + K s) mod 12`` and ``s`` the slot, slots 60 and 0 (readings 1020 and 1024) put word 62 on one bank for every ``K``, because 64 is 4 mod 12. A sample with whole-sample grants then never gets its banks, and the input stalls for good.
      - The rotation follows the running reading count (``rho = K n mod 12``). Taps are granted one by one and the lane holds those already read. The four taps of one sample fall on four different banks for every ``K`` coprime with 12 (Specification, Bank map and conflicts).
-     - ``window``: a stream across the ring's wrap, starting at a reading index that is not a multiple of 64. The model's exhaustive check of the four banks of a sample.
+     - ``workload`` streams across the ring's wrap and the index wrap from reading index 16362. The model's exhaustive check of the four banks of a sample replaces the directed same-bank sample, which the map makes impossible.
    * - R3
      - serious
      - The core's ``tck`` logic was reset by ``ijtag_rst_n`` only. After a power up a BIST start bit could come up at 1, take the banks onto the BIST port and spoil the first view, and the core segment's length was unknown when the shell SIB opened.
@@ -38,12 +38,12 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
      - serious
      - After ``hresetn`` alone the sequencer dropped ``pwr_sw_req`` while the board still showed ``pwr_sw_ack`` high. An immediate power up took the stale acknowledge, opened the clamps, and VDD_SW then fell with the clamps open. A timeout and retry did the same.
      - ``pwr_sw_req`` rises only while the synchronized acknowledge is low. After a reset or a timeout the sequencer waits for the acknowledge to fall.
-     - ``reset_hclk`` with a slow board switch model, then an immediate power up.
+     - ``reset_fabric`` with a slow board switch model, then an immediate power up.
    * - R6
      - serious
      - After an unexpected power loss the clamps hold the core's ``s_axis_tready`` and ``m_axis_tvalid`` at 0. The rule that the output source changes only between views waits for a view end that never comes, and bypass is lost exactly when it is needed.
      - The boundary rule holds only while the core is on. Once the clamps are set the output leaves the core at once, and the input discards the rest of the current reading.
-     - ``power`` drops ``pwr_sw_ack`` in mid-view and checks that bypass traffic resumes.
+     - ``power_loss`` drops ``pwr_sw_ack`` in mid-view and checks that bypass traffic resumes.
    * - R7
      - serious
      - Scan shift moves the sequencer's flops. The core reset toggles and clears the core's chains, the clamp enable zeroes ``scan_out[9:2]``, and ``pwr_sw_req`` chatters.
@@ -73,7 +73,7 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
      - moderate
      - Rebinning resumed after a long bypass run finds slots with readings thousands of readings old, or waits for ever for readings that never come.
      - Every entry to rebinning starts from an empty window. Leaving rebinning drops the views that can no longer complete.
-     - ``window`` switches rebin, bypass and rebin in mid-stream.
+     - ``modes`` switches rebin, bypass and rebin in mid-stream.
    * - R13
      - moderate
      - The SIB hold was forced from ``hclk`` while the TAP could be shifting through the open core segment, which shortens the path in mid Shift-DR.
@@ -83,12 +83,12 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
      - moderate
      - If a view spans all 64 readings, the writer waits for each view to finish and the front end must buffer about 640 beats a view.
      - The largest view span follows from the tables' range and is at most 60 readings (Specification, Largest view span).
-     - ``window`` checks that ``s_axis_tready`` stays high at the sustained rate.
+     - ``sustained`` checks that ``s_axis_tready`` stays high at the sustained rate with ``SPAN`` = 15.
    * - R15
      - serious
      - ``hresetn`` alone, or a fall of ``pwr_sw_ack``, set the clamps and the core reset at once from ``hclk`` or asynchronously. The core's ``s_axis_tready`` and ``m_axis_tvalid`` then fall at any point of a ``core_clk`` cycle, while the shell's skid registers and source select, which are not in reset, sample them. One register can see ready at 1 and the next at 0, losing or repeating a beat. Zero-delay simulation and timing both miss it.
      - The stream clamps are set by a ``core_clk`` register fed through a synchronizer, which ``hresetn`` does not reset. The core reset is asserted only once those clamps are set.
-     - ``reset_hclk`` and ``power`` (bypass traffic continues with every beat in order), and the crossing check in the sign-off run.
+     - ``reset_fabric`` and ``power_loss`` (bypass traffic continues with every beat in order, no input stall), and the crossing check in the sign-off run.
    * - R16
      - moderate
      - ``core_rst_n`` alone clears the geometry tables, which are core registers, while the shell and its register file keep rebinning selected. The core would resume with reset tables and send complete views of wrong data.

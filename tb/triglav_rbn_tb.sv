@@ -514,9 +514,14 @@ module triglav_rbn_tb;
     return count;
   endfunction
 
+  // Every 512 cycles the sink can also stop for sink_stall cycles, long enough to fill the row buffer.
+  int sink_stall = 0;
+  longint sink_cycle = 0;
+
   always @(negedge core_clk) begin
+    sink_cycle++;
     if (!sink_manual)
-      m_axis_tready = (sink_percent >= 100) || sink_random.chance(sink_percent);
+      m_axis_tready = ((sink_percent >= 100) || sink_random.chance(sink_percent)) && (sink_cycle % 512 >= sink_stall);
     #(1ns);
 
     // a beat not taken must be held
@@ -1040,6 +1045,7 @@ module triglav_rbn_tb;
     // timeout: the switch never answers
     u_switch.responsive = 1'b0;
     write_ok(ADDR_PWR_TIMEOUT, 32'd40);
+    expect_read(ADDR_PWR_TIMEOUT, 32'hFFFF, 32'd40, "PWR_TIMEOUT written");
     write_ok(ADDR_CTRL, 32'd1);
     start = hclk_cycle;
     while (!pwr_sw_req && hclk_cycle - start < 100)
@@ -1386,6 +1392,7 @@ module triglav_rbn_tb;
   // MALFORMED READINGS
   task automatic test_malformed();
     power_up("malformed");
+    sink_stall = 200;
     load_tables(rbn_geometry::random_tables(2, stimulus));
     set_enable(1'b1);
 
@@ -1595,19 +1602,23 @@ module triglav_rbn_tb;
     set_enable(1'b0);
     wait_idle(2000, "bist");
 
-    // power down waits for the shell SIB to close
-    u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'h000, 12'h000), 1'b1, 1'b1, seen);
+    // power down waits for the shell SIB to close; bank 0's SIB is left open inside the core
+    u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'h001, 12'h000), 1'b1, 1'b1, seen);
     write_ok(ADDR_CTRL, 32'd0);
     repeat (150)
       @(posedge hclk);
     read_state(state);
     check(state == STATE_ON, $sformatf("bist: power down with the SIB open went on (state %0d)", state));
     u_ijtag.measure(length);
-    check(length == 13, $sformatf("bist: path %0d bits while power down waits, expected 13", length));
-    u_ijtag.scan(13, path_bits(1'b0, 12'h000, 12'h000, 12'h000), 1'b1, 1'b1, seen);
+    check(length == path_length(1'b1, 12'h001), $sformatf("bist: path %0d bits while power down waits", length));
+    u_ijtag.scan(length, path_bits(1'b0, 12'h001, 12'h001, 12'h000), 1'b1, 1'b1, seen);
     wait_state(STATE_OFF, 2000, "bist power down");
     u_ijtag.measure(length);
     check(length == 1, $sformatf("bist: path %0d bits with the core off, expected 1", length));
+
+    // the next power up resets the core's tck logic without ijtag_rst_n: every bank SIB closed
+    power_up("bist second power up");
+    open_shell("bist second power up");
   endtask
 
 endmodule
