@@ -792,6 +792,7 @@ module triglav_rbn_tb;
       "sustained":    watchdog_us = 1200;
       "bist":         watchdog_us = 2500;
       "modes":        watchdog_us = 3000;
+      "malformed":    watchdog_us = 4000;
       default:        watchdog_us = 1500;
     endcase
     run_test();
@@ -1330,6 +1331,19 @@ module triglav_rbn_tb;
     end
     check(tdr[3:0] == 4'b0010, $sformatf("1687 reset: bank 4 TDR %h after the march, expected done without fail", tdr));
     u_ijtag.scan(29, path_bits(1'b0, banks, 12'h000, 12'h000), 1'b1, 1'b1, seen);
+
+    // test mode: the switch request stays high and the core segment opens, with the core's tck
+    // reset taken from ijtag_rst_n alone
+    test_mode = 1'b1;
+    repeat (20)
+      @(posedge hclk);
+    check(pwr_sw_req == 1'b1, "test mode: pwr_sw_req low");
+    open_shell("test mode");
+    u_ijtag.scan(13, path_bits(1'b1, 12'h000, 12'h001, 12'h000), 1'b1, 1'b1, seen);
+    u_ijtag.measure(length);
+    check(length == path_length(1'b1, 12'h001), $sformatf("test mode: path %0d bits with bank 0 open", length));
+    u_ijtag.scan(length, path_bits(1'b0, 12'h001, 12'h000, 12'h000), 1'b1, 1'b1, seen);
+    check(pwr_sw_req == 1'b1, "test mode: pwr_sw_req low after the 1687 accesses");
   endtask
 
   // REGISTER BRIDGE AND SHORT CORE RESET
@@ -1438,6 +1452,11 @@ module triglav_rbn_tb;
     write_ok(ADDR_CORE_ERROR, 32'hF);
     check(views_seen == 7, $sformatf("malformed: %0d views after the focal fault, expected 7", views_seen));
     expect_read(ADDR_CORE_STATUS, 32'hFFFF_0007, 32'h0007_0007, "CORE_STATUS after malformed readings");
+
+    // a burst that fills the window with complete views while the sink stalls
+    queue_readings(64);
+    drain(600000, "window full of views");
+    check(views_seen == 23, $sformatf("malformed: %0d views after the burst, expected 23", views_seen));
   endtask
 
   // REBIN, BYPASS, REBIN IN MID-STREAM
