@@ -31,7 +31,7 @@ Cell count and lanes
 ``LANES``   rbn_core     triglav_rbn  Total
 =========== ============ ============ ============
 1           33,565       3,305        36,870
-2           46,193       3,305        49,498
+2           46,163       3,305        49,468
 =========== ============ ============ ============
 
 One lane comes nearest, so ``LANES`` = 1. Three lanes were not synthesized, because they would be further still and the scheduler model shows that they miss 0.75 samples per lane (Throughput below). With one lane, the lane itself is the whole output, and it sustains 0.98 samples per cycle in the bench's workload run, against the 0.63 that the rotation needs and the 0.75 that a lane must sustain. The lanes, the geometry and the packer are each larger than the plan's estimates (the lane's multipliers, the geometry's table lookup per lane and the packer's row buffers), which is why one lane lands where the plan expected two.

@@ -1,0 +1,92 @@
+Netlist simulation checks
+=========================
+
+The sign-off command neither traces scan chains nor simulates a supply that is switched off. We cover both with two short Icarus simulations of our own, a scan flush on each level and a four-state power simulation of the whole chip ("Requirements: flying-focal-spot rebinner", section "Verification and sign-off"). Both take their netlists as arguments. They run now on the placed ``rbn_core`` and the synthesized ``triglav_rbn``, and must be run again on the routed netlists, where the power simulation is the last condition of the hand-off.
+
+Cell models
+-----------
+
+Both checks read the kit's Verilog models of the standard cells and the functional model of the SRAM (``-DFUNCTIONAL``). A netlist given as a database is first written out with ``write_verilog``.
+
+Flops and latches get 100 ps from clock to Q, in a copy of the cell models written into the run folder. With no delay, Icarus lets a flop behind a clock buffer or clock gate take its neighbour's new value, so a chain loses bits and registers on the gated core clock take the shell's next value. Clock paths keep zero delay, so every clock edge reaches every flop before any Q moves. Setup and hold are left to sign-off.
+
+Scan flush
+----------
+
+::
+
+    scripts/scan_flush.sh core CORE_NETLIST CORE_CHAIN_REPORT
+    scripts/scan_flush.sh top TOP_NETLIST CORE_NETLIST CORE_CHAIN_REPORT [TOP_CHAIN_REPORT]
+
+The testbench (``tests/netlist/scan_flush_tb.sv``) holds ``test_mode`` and ``scan_en`` at 1 and drives every clock from one 20 MHz clock. It pulses the resets, releases them and then shifts for the longest chain's length plus 64 cycles. Each chain gets the bits 0011 0101 followed by 56 random bits of its own, so a chain fed from a neighbour's input is caught too. The chain lengths come from the flow's chain report, and the core's chains 0 to 7 are chains 2 to 9 at the top.
+
+It asserts that:
+
+- every chain puts out its whole pattern after exactly its flop count of shifts, with no unknown bit;
+- at the top, ``pwr_sw_req`` is 1 and the core's ``core_rst_n`` and ``ijtag_rst_n`` pins are 1 at every clock edge and every change of the shift (review finding R7);
+- a chain that no report lists keeps its ``scan_out`` at 0, and is then printed as a NOTE, not as a pass.
+
+Two bad inputs show that it fails. ``tests/cases/scan_cut_chain.sed`` feeds the head of core chain 3 from ``scan_in[2]``, and ``tests/cases/sequencer_test_mode.sed`` ties the sequencer's ``test_mode`` input to 0 in the top's netlist.
+
+================================================ ========= ===================================================== ========
+Netlist                                          Chains    Result                                                Icarus
+================================================ ========= ===================================================== ========
+``rbn_core`` placed (``3_place.odb``)            8         PASS, 7,695 flops, 1,026 shifts                       50 s
+``triglav_rbn`` synthesized, with the placed     2 + 8     PASS for chains 2 to 9 and the shell holds,           46 s
+core under ``u_core``                                      chains 0 and 1 not stitched yet
+``rbn_core`` with chain 3 cut                    8         FAIL chain 3 (pattern never seen), the rest pass      46 s
+``triglav_rbn`` with the sequencer out of test   2 + 8     FAIL shell holds (``pwr_sw_req`` 0 at all 1,026       46 s
+mode                                                       samples), the chains pass
+================================================ ========= ===================================================== ========
+
+What it leaves out:
+
+- the shell's chains 0 and 1 until the top is placed and stitched (pass the top's chain report then);
+- capture cycles, since ``scan_en`` never falls, and any fault coverage;
+- clock skew between the chains' clocks. They run in phase, so a lockup latch is passed but its margin is not tested;
+- timing, as the simulation has no delays besides the 100 ps above.
+
+Four-state power simulation
+---------------------------
+
+::
+
+    scripts/power_sim.sh TOP_NETLIST CORE_NETLIST
+
+The testbench (``tests/netlist/power_sim_tb.sv``) links the core's netlist under ``u_core`` of the top's and runs the clocks at their functional rates. It uses the AHB-Lite master and the board switch model of the top-level testbench (400 ns to switch). VDD_SW is taken as off at the start and again from the fall of ``pwr_sw_req`` until the switch acknowledges a new request. While it is off, all 128 output bits of ``u_core`` are forced to X.
+
+The run goes through these steps and stops at the end of the first that fails:
+
+#. Reset with the domain never powered. From 20 ``hclk`` cycles after reset to the end of the run, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``ahb_hreadyout``, ``ahb_hresp``, ``pwr_sw_req`` and ``ijtag_so`` are read at every edge of every clock and must be 0 or 1.
+#. Two readings (768 beats) through the bypass, with ``m_axis_tready`` low a quarter of the time. Every beat out must equal its beat in, ``tuser`` and ``tlast`` included.
+#. Power up by ``CTRL.PWR_ON``, until the sequencer is ``ON`` with ``READY``.
+#. Tables for ``SPAN`` 2 whose values reach both channel clamps and the view clamp, ``ENABLE``, and eight readings. The first view's 1,536 beats must carry ``tuser`` 0 and ``tlast`` on the last beat only.
+#. ``ENABLE`` cleared, ``BUSY`` seen at 0, ``PWR_ON`` cleared, until the sequencer is ``OFF``. The core's outputs are forced to X again, and two more readings must pass the bypass unchanged.
+
+While the outputs are forced, every clamp input must read X (the force took hold) and every clamp output must read 0 at each edge of ``core_clk`` and ``hclk``. The clamps are read at the ports of ``u_clamps``.
+
+Icarus cannot compile the reference model's package (it has queues of classes inside classes), so the view is compared in Verilator. The simulation writes the tables, the eight readings and the view as hex files, and ``tests/netlist/power_sim_view.sv`` feeds them to ``rbn_core_model`` and compares the view beat by beat.
+
+The bad input ``tests/cases/clamp_bypass.awk`` wires the core's ``m_axis_tvalid`` past its AND gate in the stream clamps.
+
+=================================== ================================================================ =========
+Netlists                            Result                                                           Run time
+=================================== ================================================================ =========
+``triglav_rbn`` synthesized,        PASS at every step, 25,033 control output samples and 4,019      183 s
+``rbn_core`` placed                 clamp samples. The view equals the reference model in all
+                                    1,536 beats
+``m_axis_tvalid`` clamp removed     FAIL clamp outputs X from the first sample (11.6 ns), and the    14 s
+                                    run stops after step 2. The bypass beats still matched, so only
+                                    the clamp check sees this fault
+=================================== ================================================================ =========
+
+The full run takes three to four minutes, over the two minutes that we aimed at. Icarus spends about 14 ms on each ``core_clk`` cycle with 7,000 flops on the clock, even with the core in reset, and the first view alone needs about 9,500 cycles.
+
+What it leaves out:
+
+- The core's flops and SRAMs are not scrambled at power down. Only the first power up starts from unknown (X from time 0), and the second off period is not followed by a power up.
+- Only the outputs of the switched domain are modelled. Its inputs, leakage and any level shifting are not.
+- A power loss (``pwr_sw_ack`` falling while ``ON``), ``hresetn`` or ``core_rst_n`` during the run, and any 1687 access. The 1687 inputs stay idle. These cases are run by the top-level testbench on RTL.
+- One table set and one view, at ``SPAN`` 2 and with one lane.
+- The clamp check reads ``u_clamps`` by name. A netlist in which ``rbn_clamps`` is flattened needs those names changed.
+- Timing, as in the scan flush.
