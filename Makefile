@@ -1,0 +1,143 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = ihp-sg13g2
+BUILD = $(CURDIR)/build/flow
+
+export FLOW_HOME
+export OPENROAD_EXE ?= $(shell command -v openroad)
+export OPENSTA_EXE ?= $(shell command -v sta)
+export YOSYS_EXE ?= $(shell command -v yosys)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
+reports = $(BUILD)/$(1)/reports/$(PLATFORM)/$(1)/base
+stamps = $(BUILD)/$(1)/stamps
+CORE = $(call orfs,rbn_core)
+TOP = $(call orfs,triglav_rbn)
+
+# STAGES
+# A stage runs again only when the hash of its inputs differs from the one in
+# its stamp: the flow variables that it reads, the files that they name, and
+# the stamp of the stage before it. Dates play no part.
+# Arguments: level, stage, previous stage (or none), command, further inputs.
+define stage
+@mkdir -p $(call stamps,$(1))
+@$(call orfs,$(1)) vars >/dev/null
+@key=$$(python3 flow/stage_key.py $(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/vars.sh $(2) \
+  $(if $(3),$(call stamps,$(1))/$(3),-) $(5)) && \
+stamp=$(call stamps,$(1))/$(2) && \
+if [ "$$(cat $$stamp 2>/dev/null)" = "$$key" ]; then \
+  echo "$(1) $(2): inputs unchanged"; \
+else \
+  rm -f $$stamp && $(4) && echo $$key > $$stamp; \
+fi
+endef
+
+.PHONY: synth synth-core synth-top floorplan-core global-place-core place-core views-core \
+  floorplan-top place-top ci-flow check-floorplan check-floorplan-bad power-sources
+
+# BANK VIEWS
+# The kit's bank views give A_DOUT a max_capacitance of 6.4e-14 in a file
+# whose unit is the picofarad, so every load breaks it and repair stops
+# (RSZ-0169). The flow reads copies with 0.064 pF, the value in farads.
+BANK_LIBS = $(addprefix $(BUILD)/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist_, \
+  slow_1p08V_125C.lib fast_1p32V_m55C.lib)
+
+$(BUILD)/kit/%.lib: $(FLOW_HOME)/platforms/$(PLATFORM)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# SYNTHESIS
+synth: synth-core synth-top
+
+synth-core: $(BANK_LIBS)
+	$(call stage,rbn_core,synth,,$(CORE) do-yosys-canonicalize do-yosys)
+	@tclsh flow/scripts/cell_count.tcl $(call results,rbn_core)/1_2_yosys.v rbn_core \
+	  | tee $(BUILD)/rbn_core/cells.txt
+
+# Synthesis ends with the netlist. The floorplan reads it into a database,
+# which for the top needs the partition's views.
+synth-top: $(BANK_LIBS)
+	$(call stage,triglav_rbn,synth,,$(TOP) do-yosys-canonicalize do-yosys)
+	@tclsh flow/scripts/cell_count.tcl $(call results,triglav_rbn)/1_2_yosys.v triglav_rbn \
+	  | tee $(BUILD)/triglav_rbn/cells.txt
+
+# PARTITION
+# Scan flops replace the plain ones in the synthesized database, before the
+# floorplan reads it with the constraints.
+scan_replace = run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+
+floorplan-core: synth-core
+	$(call stage,rbn_core,floorplan,synth,\
+	  $(CORE) do-1_synth && $(CORE) $(scan_replace) && $(CORE) do-floorplan,\
+	  flow/scripts/scan_replace.tcl)
+
+global-place-core: floorplan-core
+	$(call stage,rbn_core,global_place,floorplan,\
+	  $(CORE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-core: global-place-core
+	$(call stage,rbn_core,place,global_place,\
+	  $(CORE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage,rbn_core,report,place,\
+	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report,\
+	  flow/scripts/report_place.tcl)
+
+# Each timing view is written in a session with its corner alone, or the fast
+# view takes the slow clock-to-output.
+views-core: place-core
+	$(call stage,rbn_core,views,place,\
+	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_CORNER=slow \
+	    RUN_LOG_NAME_STEM=3_views_slow && \
+	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_CORNER=fast \
+	    RUN_LOG_NAME_STEM=3_views_fast,\
+	  flow/scripts/write_views.tcl)
+
+# TOP
+floorplan-top: views-core synth-top
+	$(call stage,triglav_rbn,floorplan,synth,\
+	  $(TOP) do-1_synth && $(TOP) $(scan_replace) && $(TOP) do-floorplan,\
+	  flow/scripts/scan_replace.tcl)
+
+place-top: floorplan-top
+	$(call stage,triglav_rbn,place,floorplan,$(TOP) do-place)
+	$(call stage,triglav_rbn,report,place,\
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report,\
+	  flow/scripts/report_place.tcl)
+
+# CHECKS
+ci-flow: global-place-core
+	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_3_place_gp
+
+CHECK_STAGE ?= $(if $(wildcard $(call results,rbn_core)/3_place.odb),3_place,3_3_place_gp)
+
+check-floorplan:
+	@status=0; \
+	$(CORE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(call results,rbn_core)/$(CHECK_STAGE).odb CHECK_PATCH=$(CHECK_PATCH) || status=1; \
+	if [ -f $(call results,triglav_rbn)/3_place.odb ]; then \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(call results,triglav_rbn)/3_place.odb \
+	    CORE_CHECK=$(call reports,rbn_core)/check_floorplan.txt || status=1; \
+	fi; \
+	exit $$status
+
+# A bank placed upright in the south row must fail the check, and on that
+# alone.
+BAD_LOG = $(BUILD)/check_floorplan_bad.log
+
+check-floorplan-bad:
+	@if $(CORE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_ODB=$(call results,rbn_core)/$(CHECK_STAGE).odb \
+	  CHECK_PATCH=$(CURDIR)/tests/cases/flipped_bank.def > $(BAD_LOG) 2>&1; then \
+	  echo "check_floorplan passed a flipped bank"; exit 1; \
+	fi
+	@grep "^FAIL" $(BAD_LOG)
+	@test "$$(grep -c '^FAIL' $(BAD_LOG))" = 1 && grep -qF 'FAIL orientation g_bank\[1\].' $(BAD_LOG)
+
+power-sources:
+	tclsh flow/outline.tcl sources rbn_core > flow/rbn_core/power_sources.toml
+	tclsh flow/outline.tcl sources triglav_rbn > flow/triglav_rbn/power_sources.toml

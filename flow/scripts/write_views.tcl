@@ -1,0 +1,28 @@
+set corner $::env(VIEW_CORNER)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The flow's driving cells would count into every arc of the view, so the
+# view is written from a copy of the constraints without them.
+set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set copy [open $::env(OBJECTS_DIR)/views_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is the worst at the slow corner with scan flops, OCV derates and clock uncertainty, before clock tree synthesis (ideal clocks). Hold is not reported before the tree is built. Overflow is the global router's estimate at placement. DRC is counted only after detailed routing. Area is the standard-cell area of the level (macros and the partition aside).
+
+======================= ============ ============ ========== ========== ======= ========== =========== ===============================
+Run                     Level        Stage        WNS (ns)   TNS (ns)   Hold    Overflow   DRC         Cell area (um2)
+======================= ============ ============ ========== ========== ======= ========== =========== ===============================
+place_trial             rbn_core     placement    -0.216     -0.993     n/a     0          n/a         782,493
+place_trial             triglav_rbn  placement    +2.216     0.000      n/a     0          n/a         70,328
+======================= ============ ============ ========== ========== ======= ========== =========== ===============================
+
+Records:
+
+- ``synth_lanes.rst``: the lane count from the first synthesis.
+- ``bench_yosys_partselect.rst``: rebinned samples lost in the RTL as Yosys reads it.
+- ``place_trial.rst``: the trial placement of both levels.
