@@ -109,8 +109,10 @@ place-top: floorplan-top
 
 # CHECKS
 ci-flow: global-place-core
-	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_3_place_gp
+	@status=0; \
+	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_3_place_gp || status=1; \
+	exit $$status
 
 CHECK_STAGE ?= $(if $(wildcard $(call results,rbn_core)/3_place.odb),3_place,3_3_place_gp)
 
@@ -141,3 +143,51 @@ check-floorplan-bad:
 power-sources:
 	tclsh flow/outline.tcl sources rbn_core > flow/rbn_core/power_sources.toml
 	tclsh flow/outline.tcl sources triglav_rbn > flow/triglav_rbn/power_sources.toml
+
+# TESTS
+# The landing checks, as CI runs them.
+.PHONY: test model scan-flush scan-flush-bad power-sim power-sim-bad
+
+test:
+	scripts/run_tests.sh
+
+# Scheduler study of the reference model: K and the lane rate.
+model:
+	@mkdir -p build/model
+	verilator --binary -j 4 --Mdir build/model/obj -Wno-fatal -Wno-lint -Wno-style \
+	  tb/rbn_model_pkg.sv tb/rbn_model_sched.sv --top-module rbn_model_sched
+	build/model/obj/Vrbn_model_sched | tee build/model/sched.log
+
+# OWN NETLIST CHECKS
+CORE_NETLIST ?= $(call results,rbn_core)/3_place.odb
+CORE_CHAINS ?= $(call reports,rbn_core)/scan_chains.rpt
+TOP_NETLIST ?= $(call results,triglav_rbn)/1_2_yosys.v
+SIMCHECKS = build/simchecks
+
+scan-flush:
+	scripts/scan_flush.sh core $(CORE_NETLIST) $(CORE_CHAINS)
+	scripts/scan_flush.sh top $(TOP_NETLIST) $(CORE_NETLIST) $(CORE_CHAINS) $(TOP_CHAINS)
+
+# Run after scan-flush: each generator must change the netlist, and the check must fail on it.
+scan-flush-bad:
+	@mkdir -p $(SIMCHECKS)/cases
+	sed -f tests/cases/scan_cut_chain.sed $(SIMCHECKS)/scan_flush_core/rbn_core.v > $(SIMCHECKS)/cases/rbn_core_cut.v
+	! cmp -s $(SIMCHECKS)/scan_flush_core/rbn_core.v $(SIMCHECKS)/cases/rbn_core_cut.v
+	! OUT=$(SIMCHECKS)/scan_flush_bad scripts/scan_flush.sh core $(SIMCHECKS)/cases/rbn_core_cut.v $(CORE_CHAINS)
+	test "$$(grep -c '^FAIL' $(SIMCHECKS)/scan_flush_bad/scan_flush.log)" = 1
+	grep -q '^FAIL chain 3:' $(SIMCHECKS)/scan_flush_bad/scan_flush.log
+	sed -f tests/cases/sequencer_test_mode.sed $(SIMCHECKS)/scan_flush_top/triglav_rbn.v > $(SIMCHECKS)/cases/triglav_rbn_seq.v
+	! cmp -s $(SIMCHECKS)/scan_flush_top/triglav_rbn.v $(SIMCHECKS)/cases/triglav_rbn_seq.v
+	! OUT=$(SIMCHECKS)/scan_flush_top_bad scripts/scan_flush.sh top $(SIMCHECKS)/cases/triglav_rbn_seq.v $(SIMCHECKS)/scan_flush_core/rbn_core.v $(CORE_CHAINS)
+	grep -q '^FAIL shell holds' $(SIMCHECKS)/scan_flush_top_bad/scan_flush.log
+
+power-sim:
+	scripts/power_sim.sh $(TOP_NETLIST) $(CORE_NETLIST)
+
+# Run after power-sim.
+power-sim-bad:
+	@mkdir -p $(SIMCHECKS)/cases
+	awk -f tests/cases/clamp_bypass.awk $(SIMCHECKS)/power_sim/triglav_rbn.v > $(SIMCHECKS)/cases/triglav_rbn_noclamp.v
+	! cmp -s $(SIMCHECKS)/power_sim/triglav_rbn.v $(SIMCHECKS)/cases/triglav_rbn_noclamp.v
+	! OUT=$(SIMCHECKS)/power_sim_bad scripts/power_sim.sh $(SIMCHECKS)/cases/triglav_rbn_noclamp.v $(SIMCHECKS)/power_sim/rbn_core.v
+	grep -q '^FAIL clamp outputs' $(SIMCHECKS)/power_sim_bad/power_sim.log
