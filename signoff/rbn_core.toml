@@ -10,15 +10,15 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[mode]]
 name = "func_on"
-sdc = ["constraints/sdc"]
+sdc = ["constraints/rbn_core.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/sdc"]
+sdc = ["constraints/rbn_core.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/sdc"]
+sdc = ["constraints/rbn_core.sdc"]
 
 # Port budgets of the partition, counted from the mean clock arrival. The
 # stream ports face the shell's core_clk registers, ijtag_* pass through the

@@ -90,3 +90,6 @@ reason = "scan flops and chains are inserted by the flow after floorplan; the RT
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock, open while the launching clock is low"
+
+[[macro]]
+name = "rbn_core"
