@@ -116,6 +116,17 @@ ci-flow: global-place-core
 
 CHECK_STAGE ?= $(if $(wildcard $(call results,rbn_core)/3_place.odb),3_place,3_3_place_gp)
 
+# The request's bound taken out of the constraints must fail the flow checks
+# on the request synchronizer, and on that alone.
+ci-flow-bad:
+	@mkdir -p $(BUILD)/cases
+	sed -f tests/cases/unbounded_request.sed constraints/rbn_core.sdc > $(BUILD)/cases/unbounded_request.sdc
+	! cmp -s constraints/rbn_core.sdc $(BUILD)/cases/unbounded_request.sdc
+	! $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks_bad \
+	  SDC_FILE=$(BUILD)/cases/unbounded_request.sdc > $(BUILD)/ci_checks_bad.log 2>&1
+	test "$$(grep -c '^FAIL' $(BUILD)/ci_checks_bad.log)" = 1
+	grep -q '^FAIL unconstrained endpoint u_regs/u_req_sync/meta' $(BUILD)/ci_checks_bad.log
+
 check-floorplan:
 	@status=0; \
 	$(CORE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -146,7 +157,8 @@ power-sources:
 
 # TESTS
 # The landing checks, as CI runs them.
-.PHONY: test model scan-flush scan-flush-bad power-sim power-sim-bad
+ci-flow-bad: global-place-core
+.PHONY: ci-flow-bad test model scan-flush scan-flush-bad power-sim power-sim-bad
 
 test:
 	scripts/run_tests.sh

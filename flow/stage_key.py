@@ -38,8 +38,8 @@ def first_stage(name, known):
 
 
 def flow_files(text):
-    """Files of flow/ that a script names, such as the outline it sources."""
-    names = set(re.findall(r"[\w.-]+\.(?:tcl|sdc|py)\b", text))
+    """Files of flow/ that a script sources, such as the outline."""
+    names = set(re.findall(r"\bsource\b.*?([\w.-]+\.tcl)\b", text))
     for root, _, files in os.walk(FLOW_DIR):
         for name in files:
             if name in names:

@@ -37,6 +37,7 @@ mutants=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_core make ci-flow NUM_CORES=8
+step flow_bad_input make ci-flow-bad NUM_CORES=8
 step early_core signoff run signoff/rbn_core.toml --early build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/3_3_place_gp.odb --out build/test/early_core
 step synth_top make synth-top NUM_CORES=8
 step early_top signoff run signoff/triglav_rbn.toml --early build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/1_2_yosys.v --out build/test/early_top

@@ -18,13 +18,33 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# check_setup reports unconstrained endpoints and unclocked registers as
+# warnings, so its report is read. It also lists the first stage behind an
+# asynchronous input that only a set_max_delay bounds; such an endpoint
+# passes when the timer finds that bounded path to it.
 utl::redirectStringBegin
-set setup_errors [check_setup -verbose -unconstrained_endpoints]
+check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_log [utl::redirectStringEnd]
 puts -nonewline $setup_log
-if {$setup_errors} {
-  puts "FAIL check_setup finds unconstrained endpoints, missing clocks or loops"
-  incr failures
+set listing ""
+foreach line [split $setup_log "\n"] {
+  if {[regexp {There (is|are) \d+ unclocked register} $line]} {
+    puts "FAIL check_setup: [string trim $line]"
+    incr failures
+    set listing ""
+  } elseif {[regexp {There (is|are) \d+ unconstrained endpoint} $line]} {
+    set listing endpoints
+  } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+      puts "FAIL unconstrained endpoint $name"
+      incr failures
+    } else {
+      puts "bounded only by set_max_delay: $name"
+    }
+  } else {
+    set listing ""
+  }
 }
 
 # MACROS

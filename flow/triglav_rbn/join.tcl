@@ -22,4 +22,6 @@ foreach swire [[$block findNet VSS] getSWires] {
 if {$joined != 1} {
   error "found $joined VSS stripes ending at the shell's edge, expected 1"
 }
+
+# TAPS
 source [file join [file dirname [info script]] .. scripts check_taps.tcl]
