@@ -96,7 +96,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/rbn_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "rbn_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

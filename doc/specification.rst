@@ -133,6 +133,21 @@ The bench's workload run (``+test=workload``, ``SPAN`` = 15, input at the full r
 
 The running count must be kept modulo 12 (or wider) for the rotation, and never taken from a counter that wraps at a power of two, because ``2^14 mod 12 = 4`` would break the spacing of the banks at the wrap.
 
+Partition budgets
+-----------------
+
+``rbn_core`` is timed alone with budgets on its ports, counted from the mean clock arrival like the top's. We split each path across the boundary so that the shell keeps what its own logic needs:
+
+================================================ ============ ============ ==================================================
+Ports                                            In (ns)      Out (ns)     Reason
+================================================ ============ ============ ==================================================
+``s_axis_*``, ``m_axis_*``, ``reg_rebin``        5.0          5.5          the shell's register, gate and about 300 um of route take about 2 ns on the way in, and its clamp, source select and skid enable about 3 ns on the way out, of the 10.811 ns left after uncertainty
+``ijtag_*``                                      25.0         25.0         the top's 22 ns plus 3 ns to cross the shell
+every port in scan shift                         25.0         25.0         as ``ijtag_*``, at 20 MHz
+================================================ ============ ============ ==================================================
+
+The register bus is asynchronous to ``core_clk`` and gets bounds instead of budgets. The shell raises ``reg_req`` with the write flag, address and data on one ``hclk`` edge and holds them, and the core takes them two ``core_clk`` cycles after its synchronizer's first stage has seen the request. The core bounds ``reg_*`` inputs to its first register at 6.0 ns and its ``reg_*`` outputs at 5.0 ns, and the top bounds the whole crossing at one period of the receiving clock. Every input is driven by ``sg13g2_buf_4``, and every output sees 20 fF (a clamp input and about 100 um of route).
+
 Always-on shell
 ---------------
 
