@@ -15,3 +15,4 @@ Records:
 - ``synth_lanes.rst``: the lane count from the first synthesis.
 - ``bench_yosys_partselect.rst``: rebinned samples lost in the RTL as Yosys reads it.
 - ``place_trial.rst``: the trial placement of both levels.
+- ``crossings_placed.rst``: the crossing check on the placed netlists.

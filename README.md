@@ -10,7 +10,7 @@ The flying-focal-spot rebinner of a CT acquisition processor. It takes the readi
 
     make test
 
-It runs the lock, design and bench checks of `signoff` at both levels, the mutant checks at both levels, `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`, in about 25 minutes.
+It runs the lock, design and bench checks of `signoff` at both levels, the mutant checks at both levels, `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took 18 minutes on this machine (15 cores).
 
 Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), `make scan-flush` and `make power-sim` (own netlist checks, each with a `-bad` target that must fail).
 
@@ -45,4 +45,5 @@ Open items are listed in `runs/index.rst` and below.
 - No clock tree yet, so the late branch of the bank registers (review finding R8) and hold are not measured.
 - The SRAM's Liberty gives `A_DOUT` a `max_capacitance` of 6.4e-14 in a file whose unit is the picofarad. The flow reads run-time copies with 0.064; sign-off reads the kit's views and will need a decision on those pins.
 - Mutants that survive the bench (both bars are met, but each still needs a better test): in the BIST engines the march element decode, the wait counter and the start and refusal conditions of one bank (no bench run can inject a memory fault, so a march that skips work still passes); `ahb_hrdata` outside a read data phase; the core registers' read data while no access is pending; the core clock enable's synchronizer; a stage of the lane's return information; the packer's view count above bit 10; the stream select's offer term; the writer's error pulse reset, its count rounding at the 192-reading wrap and the input register's skid word; and one tap-column select that changes nothing observable.
+- The sign-off crossing check fails at the top on the placed netlist: the shell's chains are stitched through synchronizer stages (`runs/crossings_placed.rst`). `rbn_core` passes it.
 - `rbn_iso_and` clamps are described in the UPF, but OpenROAD's `read_upf` rejects the supply commands and per-element isolation, so the UPF is not read by the flow.
