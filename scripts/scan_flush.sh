@@ -17,18 +17,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # NETLISTS
-# Inputs are copied first, because the flow may rewrite them during a run.
-verilog_of() {
-  case $1 in
-    *.odb)
-      cp "$1" "$out/$2.odb"
-      openroad -no_init -no_splash -exit \
-        <(printf 'read_db %s\nwrite_verilog %s\n' "$out/$2.odb" "$out/$2.v") > "$out/$2.openroad.log" 2>&1
-      rm "$out/$2.odb" ;;
-    *) cp "$1" "$out/$2.v" ;;
-  esac
-  echo "$out/$2.v"
-}
+source scripts/netlist_copy.sh
 netlists=$(verilog_of "$core_netlist" rbn_core)
 if [ -n "$top_netlist" ]; then
   netlists="$(verilog_of "$top_netlist" triglav_rbn) $netlists"
