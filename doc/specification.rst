@@ -127,7 +127,7 @@ K   Denied taps, LANES = 2     Lane samples per cycle, full rate, steady state
 11  264,590                    0.860 mean, 0.763 worst (fan), 0.709 (random)
 === ========================== ===================================================
 
-``K`` = 5 has the fewest conflicts, and with two lanes every fan geometry sustains at least 0.879 samples per lane and cycle, 17% above the 0.75 that each lane must sustain. Random tables, which point each column at an unrelated channel and are no real geometry, fall to 0.706. Three lanes collide more often and sustain only 0.61 to 0.68 per lane at the full rate for every ``K``, so ``LANES`` = 3 would miss the lane goal whatever its cell count. The model also checked every residue of the rotation and the slot exhaustively: no two taps of one sample fall on one bank, and no two words of a 64-reading window share a bank word, for every ``K`` coprime with 12.
+``K`` = 5 has the fewest conflicts with two lanes. With one lane, the setting that was chosen later, ``K`` = 1 and ``K`` = 5 lie within 1% of each other (72,406 and 73,113 denied taps) and give the same lane rate (0.938 on the fan geometries), so ``K`` stays 5. With two lanes every fan geometry sustains at least 0.879 samples per lane and cycle, 17% above the 0.75 that each lane must sustain. Random tables, which point each column at an unrelated channel and are no real geometry, fall to 0.706. Three lanes collide more often and sustain only 0.61 to 0.68 per lane at the full rate for every ``K``, so ``LANES`` = 3 would miss the lane goal whatever its cell count. The model also checked every residue of the rotation and the slot exhaustively: no two taps of one sample fall on one bank, and no two words of a 64-reading window share a bank word, for every ``K`` coprime with 12.
 
 The bench's workload run (``+test=workload``, ``SPAN`` = 15, input at the full rate) measured 0.9814 output samples per cycle with one lane in steady state, from the first beat of the second view to the last beat of the last view. The model gives 0.938 for one lane on the fan geometries.
 
