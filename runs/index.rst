@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Slack is the worst at the slow corner with scan flops, OCV derates and clock uncertainty, before clock tree synthesis (ideal clocks). Hold is not reported before the tree is built. Overflow is the global router's estimate at placement. DRC is counted only after detailed routing. Area is the standard-cell area of the level (macros and the partition aside).
+Each row is one flow run that decided something. Slack is the worst at the slow corner with scan flops, OCV derates and clock uncertainty, before clock tree synthesis (ideal clocks) unless the stage says otherwise. Hold is the worse of the slow and fast corners, and is not reported before the tree is built. Overflow is the global router's estimate at placement. DRC is counted only after detailed routing. Area is the standard-cell area of the level (macros and the partition aside).
 
 ======================= ============ ============ ========== ========== ======= ========== =========== ===============================
 Run                     Level        Stage        WNS (ns)   TNS (ns)   Hold    Overflow   DRC         Cell area (um2)
 ======================= ============ ============ ========== ========== ======= ========== =========== ===============================
 place_trial             rbn_core     placement    -0.216     -0.993     n/a     0          n/a         782,493
 place_trial             triglav_rbn  placement    +2.216     0.000      n/a     0          n/a         70,328
+backend_core_trial      rbn_core     clock tree   +0.04      0.000      +0.05   n/a        n/a         n/a
+backend_core_trial      rbn_core     global route +0.17      0.000      -0.003  0          n/a         n/a
 ======================= ============ ============ ========== ========== ======= ========== =========== ===============================
 
 Records:
@@ -16,3 +18,4 @@ Records:
 - ``bench_yosys_partselect.rst``: rebinned samples lost in the RTL as Yosys reads it.
 - ``place_trial.rst``: the trial placement of both levels.
 - ``crossings_placed.rst``: the crossing check on the placed netlists.
+- ``backend_core_trial.rst``: the first clock tree and global route of ``rbn_core``.

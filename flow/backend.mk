@@ -1,0 +1,60 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = ihp-sg13g2
+BUILD = $(CURDIR)/build/flow
+
+export FLOW_HOME
+export OPENROAD_EXE ?= $(shell command -v openroad)
+export OPENSTA_EXE ?= $(shell command -v sta)
+export YOSYS_EXE ?= $(shell command -v yosys)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+CORE = $(call orfs,rbn_core)
+TOP = $(call orfs,triglav_rbn)
+
+.PHONY: cts-core grt-core route-core gds-core views-core-final cts-top grt-top route-top gds-top
+
+# RBN_CORE
+cts-core:
+	$(CORE) do-4_1_cts do-4_cts
+
+# Detailed routing starts only once global route shows no overflow and
+# timing nearly met, so the two are separate targets.
+grt-core:
+	$(CORE) do-5_1_grt
+
+route-core:
+	$(CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+gds-core:
+	$(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The typical bank view gets the same load limit fix as the other two.
+TYP_BANK_LIB = $(BUILD)/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(TYP_BANK_LIB): $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(notdir $(TYP_BANK_LIB))
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# Each timing view is written in a session with its corner alone, or the fast
+# view takes the slow clock-to-output.
+views-core-final: $(TYP_BANK_LIB)
+	for corner in slow typ fast; do \
+	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/backend/write_views.tcl VIEW_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
+
+# TOP
+cts-top:
+	$(TOP) do-4_1_cts do-4_cts
+
+grt-top:
+	$(TOP) do-5_1_grt
+
+route-top:
+	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+gds-top:
+	$(TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

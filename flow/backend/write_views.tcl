@@ -1,0 +1,41 @@
+set corner $::env(VIEW_CORNER)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# A driving cell on the clock port would count into every arc of the view,
+# so the view is written from a copy of the constraints without any.
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
+set copy [open $::env(OBJECTS_DIR)/final_views_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $::env(OBJECTS_DIR)/final_views_$corner.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[file exists $::env(RESULTS_DIR)/6_final_$corner.spef]} {
+  set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+}
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  puts "No extracted parasitics, so the view is written from global route estimates"
+  estimate_parasitics -global_routing
+}
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
+report_clock_latency

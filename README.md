@@ -20,7 +20,7 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-The design is not signed off. It stands at the trial netlist: the full-size RTL of both levels, the bench and reference model, the constraints of every mode, the UPF, and both levels placed. Clock trees, routing, GDS and the whole sign-off run are open. The RTL is not frozen.
+The design is not signed off. It stands at the trial netlist: the full-size RTL of both levels, the bench and reference model, the constraints of every mode, the UPF, and both levels placed. `rbn_core` has been taken through its clock tree (bank registers on a late branch) and global routing by `make -f flow/backend.mk cts-core grt-core` (`runs/backend_core_trial.rst`); detailed routing, GDS, the top's back end and the whole sign-off run are open. The RTL is not frozen.
 
 Figures come from commit `b76729a` (RTL unchanged since `72a23d9`).
 
