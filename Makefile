@@ -10,29 +10,9 @@ export YOSYS_EXE ?= $(shell command -v yosys)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
-results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
-reports = $(BUILD)/$(1)/reports/$(PLATFORM)/$(1)/base
-stamps = $(BUILD)/$(1)/stamps
 CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
-
-# STAGES
-# A stage runs again only when the hash of its inputs differs from the one in
-# its stamp: the flow variables that it reads, the files that they name, and
-# the stamp of the stage before it. Dates play no part.
-# Arguments: level, stage, previous stage (or none), command, further inputs.
-define stage
-@mkdir -p $(call stamps,$(1))
-@$(call orfs,$(1)) vars >/dev/null
-@key=$$(python3 flow/stage_key.py $(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/vars.sh $(2) \
-  $(if $(3),$(call stamps,$(1))/$(3),-) $(5)) && \
-stamp=$(call stamps,$(1))/$(2) && \
-if [ "$$(cat $$stamp 2>/dev/null)" = "$$key" ]; then \
-  echo "$(1) $(2): inputs unchanged"; \
-else \
-  rm -f $$stamp && $(4) && echo $$key > $$stamp; \
-fi
-endef
+include flow/stage.mk
 
 .PHONY: synth synth-core synth-top floorplan-core global-place-core place-core views-core \
   floorplan-top place-top ci-flow check-floorplan check-floorplan-bad power-sources
@@ -76,7 +56,8 @@ floorplan-core: synth-core
 
 global-place-core: floorplan-core
 	$(call stage,rbn_core,global_place,floorplan,\
-	  $(CORE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	  $(CORE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
+	  flow/scripts/scan_procs.tcl)
 
 place-core: global-place-core
 	$(call stage,rbn_core,place,global_place,\
@@ -102,7 +83,7 @@ floorplan-top: views-core synth-top
 	  flow/scripts/scan_replace.tcl)
 
 place-top: floorplan-top
-	$(call stage,triglav_rbn,place,floorplan,$(TOP) do-place)
+	$(call stage,triglav_rbn,place,floorplan,$(TOP) do-place,flow/scripts/scan_procs.tcl)
 	$(call stage,triglav_rbn,report,place,\
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report,\
 	  flow/scripts/report_place.tcl)
@@ -203,3 +184,47 @@ power-sim-bad:
 	! cmp -s $(SIMCHECKS)/power_sim/triglav_rbn.v $(SIMCHECKS)/cases/triglav_rbn_noclamp.v
 	! OUT=$(SIMCHECKS)/power_sim_bad scripts/power_sim.sh $(SIMCHECKS)/cases/triglav_rbn_noclamp.v $(SIMCHECKS)/power_sim/rbn_core.v
 	grep -q '^FAIL clamp outputs' $(SIMCHECKS)/power_sim_bad/power_sim.log
+
+# LAYOUT CHECKS
+# Utilization of the whole design, pin sides and clamps, on the final
+# databases of both levels unless LAYOUT_STAGE names another stage.
+LAYOUT_STAGE ?= 6_final
+LAYOUT_TOP_ODB ?= $(call results,triglav_rbn)/$(LAYOUT_STAGE).odb
+LAYOUT_CORE_ODB ?= $(call results,rbn_core)/$(LAYOUT_STAGE).odb
+LAYOUT_LOGS = build/own/layout
+check_layout = TOP_ODB=$(LAYOUT_TOP_ODB) CORE_ODB=$(LAYOUT_CORE_ODB) \
+  $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 scripts/check_layout.tcl
+
+.PHONY: check-layout check-layout-bad
+
+check-layout:
+	@mkdir -p $(LAYOUT_LOGS)
+	@$(check_layout) > $(LAYOUT_LOGS)/check_layout.log 2>&1; status=$$?; \
+	cat $(LAYOUT_LOGS)/check_layout.log; exit $$status
+
+# Each case names the check that it must fail. That check's line must differ
+# from the clean run's, and the other checks' lines must not.
+LAYOUT_CASES = layout_core_area:utilization layout_stream_pin_east:pin_sides \
+  layout_core_pin_north:pin_sides layout_unclamped_load:clamps layout_clamp_enable:clamps
+
+check-layout-bad:
+	@mkdir -p $(LAYOUT_LOGS)
+	@$(check_layout) > $(LAYOUT_LOGS)/clean.log 2>&1; \
+	grep '^PASS \|^FAIL ' $(LAYOUT_LOGS)/clean.log > $(LAYOUT_LOGS)/clean.results; \
+	status=0; \
+	for item in $(LAYOUT_CASES); do \
+	  name=$${item%%:*}; check=$${item#*:}; log=$(LAYOUT_LOGS)/$$name.log; \
+	  if LAYOUT_PATCH=tests/cases/$$name.tcl $(check_layout) > $$log 2>&1; then \
+	    echo "$$name: all checks passed"; status=1; continue; \
+	  fi; \
+	  line=$$(grep "^FAIL $$check: " $$log); \
+	  if [ -z "$$line" ] || grep -qxF "$$line" $(LAYOUT_LOGS)/clean.results; then \
+	    echo "$$name: $$check did not fail on the case"; status=1; continue; \
+	  fi; \
+	  grep '^PASS \|^FAIL ' $$log | grep -v " $$check: " > $$log.others; \
+	  if ! grep -v " $$check: " $(LAYOUT_LOGS)/clean.results | cmp -s - $$log.others; then \
+	    echo "$$name: other checks changed"; status=1; continue; \
+	  fi; \
+	  echo "$$name: $$line"; \
+	done; \
+	exit $$status

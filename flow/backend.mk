@@ -12,23 +12,30 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
+include flow/stage.mk
 
-.PHONY: cts-core grt-core route-core gds-core views-core-final cts-top grt-top route-top gds-top
+.PHONY: core top cts-core grt-core route-core gds-core views-core-final \
+  cts-top grt-top route-top gds-top
+
+core: views-core-final
+top: gds-top
 
 # RBN_CORE
-cts-core:
-	$(CORE) do-4_1_cts do-4_cts
-
-# Detailed routing starts only once global route shows no overflow and
+# Each stage starts from the placed database of the main Makefile's place
+# stage. Detailed routing starts only once global route shows no overflow and
 # timing nearly met, so the two are separate targets.
-grt-core:
-	$(CORE) do-5_1_grt
+cts-core:
+	$(call stage,rbn_core,cts,place,$(CORE) do-4_1_cts do-4_cts,flow/backend/clock_edit.tcl)
 
-route-core:
-	$(CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+grt-core: cts-core
+	$(call stage,rbn_core,grt,cts,$(CORE) do-5_1_grt)
 
-gds-core:
-	$(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+route-core: grt-core
+	$(call stage,rbn_core,route,grt,$(CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+gds-core: route-core
+	$(call stage,rbn_core,gds,route,\
+	  $(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # The typical bank view gets the same load limit fix as the other two.
 TYP_BANK_LIB = $(BUILD)/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -39,22 +46,27 @@ $(TYP_BANK_LIB): $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(notdir $(TYP_BANK_LIB)
 	grep -q 'max_capacitance  : "0.064"' $@
 
 # Each timing view is written in a session with its corner alone, or the fast
-# view takes the slow clock-to-output.
-views-core-final: $(TYP_BANK_LIB)
-	for corner in slow typ fast; do \
-	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/backend/write_views.tcl VIEW_CORNER=$$corner \
-	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
-	done
+# view takes the slow clock-to-output. They go to final/, which the top's
+# floorplan takes in place of the placed views once it exists.
+views-core-final: gds-core $(TYP_BANK_LIB)
+	$(call stage,rbn_core,views_final,gds,\
+	  for corner in slow typ fast; do \
+	    $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/backend/write_views.tcl VIEW_CORNER=$$corner \
+	      RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	  done,\
+	  flow/backend/write_views.tcl)
 
 # TOP
+# The top's floorplan and placement are the main Makefile's (make place-top).
 cts-top:
-	$(TOP) do-4_1_cts do-4_cts
+	$(call stage,triglav_rbn,cts,place,$(TOP) do-4_1_cts do-4_cts,flow/backend/clock_edit.tcl)
 
-grt-top:
-	$(TOP) do-5_1_grt
+grt-top: cts-top
+	$(call stage,triglav_rbn,grt,cts,$(TOP) do-5_1_grt)
 
-route-top:
-	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route-top: grt-top
+	$(call stage,triglav_rbn,route,grt,$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-gds-top:
-	$(TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+gds-top: route-top
+	$(call stage,triglav_rbn,gds,route,\
+	  $(TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -27,6 +27,24 @@ FIRST_STAGE = {
 }
 
 
+# The back end's stages, after placement, by the flow stage whose variables
+# they read first. Our own variables of the back end are listed by hand.
+BACKEND_STAGES = ["cts", "grt", "route", "final"]
+BACKEND_FLOW_STAGE = {"cts": "cts", "grt": "grt", "route": "route", "gds": "final"}
+BACKEND_FIRST_STAGE = {
+    "BACKEND_SDC_FILE": "cts",
+    "BANK_CLOCK_LATE": "cts",
+}
+
+
+def first_backend_stage(name, known):
+    if name in BACKEND_FIRST_STAGE:
+        return BACKEND_FIRST_STAGE[name]
+    stages = (known.get(name) or {}).get("stages") or []
+    listed = [stage for stage in BACKEND_STAGES if stage in stages]
+    return listed[0] if listed else None
+
+
 def first_stage(name, known):
     if name in FIRST_STAGE:
         return FIRST_STAGE[name]
@@ -94,7 +112,10 @@ def main():
         # Lists of the files in the results folder change as the flow runs.
         if name.startswith("RESULTS_") and name != "RESULTS_DIR":
             continue
-        if first_stage(name, known) != FLOW_STAGE.get(stage):
+        if stage in BACKEND_FLOW_STAGE:
+            if first_backend_stage(name, known) != BACKEND_FLOW_STAGE[stage]:
+                continue
+        elif first_stage(name, known) != FLOW_STAGE.get(stage):
             continue
         value = variables[name].replace("${FLOW_HOME}", flow_home)
         # The configuration counts through the variables that it sets, so

@@ -1,9 +1,10 @@
-include = "signoff/rbn_core.limits.toml"
+include = ["signoff/rbn_core.limits.toml", "flow/rbn_core/power_sources.toml"]
 design = "designs/rbn_core.json"
 
 [files]
 synth = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/1_2_yosys.v"
-odb = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/3_place.odb"
+odb = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.odb"
+gds = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -1,9 +1,10 @@
-include = "signoff/triglav_rbn.limits.toml"
+include = ["signoff/triglav_rbn.limits.toml", "flow/triglav_rbn/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/1_2_yosys.v"
-odb = "build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/3_place.odb"
+odb = "build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/6_final.odb"
+gds = "build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -93,3 +94,6 @@ reason = "lockup latches where a scan chain changes clock, open while the launch
 
 [[macro]]
 name = "rbn_core"
+lef = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core.lef"
+gds = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.gds"
+lib = { slow = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core_slow.lib", typical = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core_typ.lib", fast = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core_fast.lib" }

@@ -41,3 +41,17 @@ proc clock_source {net} {
 proc first_stage {inst} {
   return [regexp {(^|/)meta[^/]*$} [$inst getName]]
 }
+
+# Second stage: the one flop whose D pin the first stage drives.
+proc second_stage {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
+    error "first stage [$inst getName] does not feed a single D pin"
+  }
+  return [[$loads getInst] getName]
+}

@@ -38,9 +38,11 @@ proc connect_pin {inst pin net} {
 }
 
 # SCAN FLOPS
-# The first stage of a synchronizer may sit inside a chain but never at its
-# end.
+# The first stage of a synchronizer must feed its second stage and nothing
+# else, scan data pins included, so it is kept out of the ordering and goes
+# into the chain just ahead of its second stage.
 set flops {}
+set first_stages [dict create]
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -49,13 +51,26 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set clock [clock_source [[$inst findITerm CLK] getNet]]
-    lappend flops [list $inst $x $y $clock [first_stage $inst]]
+    set flop [list $inst $x $y $clock]
+    if {[first_stage $inst]} {
+      dict set first_stages [$inst getName] [list $flop [second_stage $inst]]
+    } else {
+      lappend flops $flop
+    }
   } elseif {[string match sg13g2_df* $master]} {
     incr plain_flops
   }
 }
 if {$plain_flops > 0} {
   error "$plain_flops flops have no scan equivalent"
+}
+set ahead_of [dict create]
+dict for {name entry} $first_stages {
+  lassign $entry flop second
+  if {[dict exists $first_stages $second]} {
+    error "first stage $name feeds another first stage"
+  }
+  dict lappend ahead_of $second $flop
 }
 
 # CHAIN ORDER
@@ -89,22 +104,19 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set order [band_order [lrange $flops $first $last]]
-
-  # A chain may not end on the first stage of a synchronizer: the last flop
-  # of the same clock that is not one moves to the end.
-  set last_clock [lindex $order end 3]
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set flop [lindex $order $index]
-    if {[lindex $flop 3] ne $last_clock} {
-      error "chain $chain ends on synchronizer stages only"
+  set order {}
+  foreach flop [band_order [lrange $flops $first $last]] {
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $ahead_of $name]} {
+      lappend order {*}[dict get $ahead_of $name]
+      dict unset ahead_of $name
     }
-    if {![lindex $flop 4]} {
-      set order [concat [lreplace $order $index $index] [list $flop]]
-      break
-    }
+    lappend order $flop
   }
   lappend chains $order
+}
+if {[dict size $ahead_of] > 0} {
+  error "no scan flop follows first stages ahead of [dict keys $ahead_of]"
 }
 
 # STITCHING

@@ -14,5 +14,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/partition_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

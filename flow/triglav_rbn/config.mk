@@ -2,15 +2,16 @@ export DESIGN_NAME = triglav_rbn
 export DESIGN_NICKNAME = triglav_rbn
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_DIR = $(FLOW_DIR)/triglav_rbn
-CORE_VIEWS = $(PROJECT_DIR)/build/flow/rbn_core/results/$(PLATFORM)/rbn_core/base
+CORE_RESULTS = $(PROJECT_DIR)/build/flow/rbn_core/results/$(PLATFORM)/rbn_core/base
 
 # SYNTHESIS
 export SDC_FILE = $(PROJECT_DIR)/constraints/triglav_rbn.sdc
 export SYNTH_BLACKBOXES = rbn_core
 
 # FLOORPLAN
-# The partition comes in as a hardened block, with views written from its
-# placed database.
+# The partition comes in as a hardened block, with the views written from its
+# final database, or from its placed one until that exists.
+CORE_VIEWS = $(if $(wildcard $(CORE_RESULTS)/final/rbn_core.lef),$(CORE_RESULTS)/final,$(CORE_RESULTS))
 export ADDITIONAL_LEFS += $(CORE_VIEWS)/rbn_core.lef
 export ADDITIONAL_SLOW_LIBS = $(CORE_VIEWS)/rbn_core_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CORE_VIEWS)/rbn_core_fast.lib
