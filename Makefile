@@ -205,7 +205,8 @@ check-layout:
 # Each case names the check that it must fail. That check's line must differ
 # from the clean run's, and the other checks' lines must not.
 LAYOUT_CASES = layout_core_area:utilization layout_stream_pin_east:pin_sides \
-  layout_core_pin_north:pin_sides layout_unclamped_load:clamps layout_clamp_enable:clamps
+  layout_core_pin_north:pin_sides layout_unclamped_load:clamps layout_clamp_enable:clamps \
+  layout_ijtag_enable:clamps
 
 check-layout-bad:
 	@mkdir -p $(LAYOUT_LOGS)

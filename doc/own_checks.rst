@@ -90,3 +90,66 @@ What it leaves out:
 - One table set and one view, at ``SPAN`` 2 and with one lane.
 - The clamp check reads ``u_clamps`` by name. A netlist in which ``rbn_clamps`` is flattened needs those names changed.
 - Timing, as in the scan flush.
+
+Layout checks
+-------------
+
+::
+
+    make check-layout [LAYOUT_STAGE=3_place]
+    make check-layout-bad [LAYOUT_STAGE=3_place]
+
+The sign-off command gives each level's utilization on its own, in which ``rbn_core`` counts at the top as one macro, and it judges neither the edge of a pin nor the clamps of a switched domain. ``scripts/check_layout.tcl`` covers these three on the databases of both levels. It runs in a plain OpenROAD session (``openroad -exit -no_init``) and takes the databases from ``TOP_ODB`` and ``CORE_ODB``, which the Makefile points at ``6_final.odb`` of each level unless ``LAYOUT_STAGE`` names another stage. It prints one ``PASS`` or ``FAIL`` line for each check, with the terms of each figure above it, and exits with 1 when any check fails. A missing database or a check that stops on an error gives ``FAIL ... cannot run``.
+
+=============== ======================== ==================================================================
+Check           Databases                Rule
+=============== ======================== ==================================================================
+``utilization`` both                     Standard cells of both levels and the twelve SRAMs, over the top's core area, must round to the target of 52% (51.5 to 52.5%). Fill and decap cells (``sg13g2_fill_*``, ``sg13g2_decap_*``) are left out, antenna diodes and tie cells are counted. The top must hold exactly one macro, ``u_core``, of the size of the ``rbn_core`` die, and ``rbn_core`` exactly twelve ``RM_IHPSG13_1P_2048x64_c2_bm_bist``.
+``pin_sides``   both                     At the top, ``s_axis_*`` on the north edge and ``m_axis_*`` on the south edge, both over the shell (west of ``u_core``) and in the west third, and every other signal pin on the west edge. Every signal pin of ``rbn_core`` on its west edge, where it meets the shell.
+``clamps``      top                      Every output pin of ``u_core`` drives only clamp gates (``sg13g2_and2_*`` under ``u_clamps/u_*_iso``), through buffers (``sg13g2_buf_*``, ``sg13g2_dlygate4sd*``) at most, with antenna diodes allowed on the way. Each gate takes exactly one core output. The other input of every gate of a group traces back, through buffers, to one driver, whose logic cone reaches exactly the group's clamp flop and ``test_mode``.
+=============== ======================== ==================================================================
+
+The requirements state the utilization target without a tolerance, so we hold the figure to the whole percent in which the target is given. The plan sizes the die by the same ratio over the die area, which is 0.6% larger than the top's core area. The clamp groups and their enables follow the specification's section on clamps:
+
+============================================ =========================== =========================================
+Gates                                        Enable                      Cone of the enable
+============================================ =========================== =========================================
+``u_stream_iso`` (84)                        ``core_clk`` clamp register ``u_stream/stream_enable*``, ``test_mode``
+``u_register_iso`` (35), ``u_scan_iso`` (8)  sequencer, ``hclk``         ``u_seq/clamp_open*``, ``test_mode``
+``u_ijtag_iso`` (1)                          SIB hold, ``tck``           ``u_sib/hold*``, ``test_mode``
+============================================ =========================== =========================================
+
+The specification clamps every core output, so the script's list of unclamped outputs is empty.
+
+A bad input is a Tcl file in ``tests/cases/`` that ``LAYOUT_PATCH`` names. It changes the databases in the session only. ``make check-layout-bad`` runs the clean databases and then each case, and passes only when every case exits with 1, its own check's line is a ``FAIL`` that the clean run did not print, and the other checks' lines equal the clean run's.
+
+=============================== ====================================================================== ================
+Case                            Change                                                                 Must fail
+=============================== ====================================================================== ================
+``layout_core_area.tcl``        the top's core area cut to 90% of its width                            ``utilization``
+``layout_stream_pin_east.tcl``  ``s_axis_tvalid`` moved to the middle of the north edge                ``pin_sides``
+``layout_core_pin_north.tcl``   ``reg_ready`` of ``rbn_core`` moved to its north edge                  ``pin_sides``
+``layout_unclamped_load.tcl``   an inverter added on the net of ``u_core/m_axis_tvalid``               ``clamps``
+``layout_clamp_enable.tcl``     one stream clamp's enable taken from ``test_mode`` directly            ``clamps``
+``layout_ijtag_enable.tcl``     the 1687 clamp's enable taken from the register clamps' enable          ``clamps``
+=============================== ====================================================================== ================
+
+Results on the placed databases of both levels (``3_place.odb``, built at commit ``932949c``), with ``LAYOUT_STAGE=3_place``. Each run takes about 1.5 s.
+
+=================== ========================================================================================================
+Check               Result
+=================== ========================================================================================================
+``utilization``     FAIL, 53.40%. Top cells 71,681.5 um2 (4,486), ``rbn_core`` cells 784,243.6 um2 (41,829), SRAMs 5,899,603.4 um2, over a core area of 12,651,978.1 um2 (7,136.64 x 1,772.82 um). No fill or decap yet.
+``pin_sides``       PASS, 0 of 561 pins off their edge. Stream pins from x 21.50 to 257.86 um, the shell ends at 289.92 um and the west third at 2,380.48 um.
+``clamps``          PASS, 128 core outputs to 128 clamp gates, no buffers or diodes yet. Enables: ``u_stream/_645_/Y``, ``_13_/X`` and ``u_sib/_11_/Y``, each from its clamp flop and ``test_mode``.
+bad inputs          Every case fails its own check alone. ``utilization`` 59.33%, ``pin_sides`` names ``s_axis_tvalid`` and ``rbn_core reg_ready``, ``clamps`` names ``extra_load/A``, two drivers of the stream enable, and an ijtag enable from ``u_seq/clamp_open``.
+=================== ========================================================================================================
+
+The utilization miss comes from the trial outline. Its die was derived from the planned 720,000 um2 of cells, and the placed levels hold 855,925 um2. The outline is fixed from the measured cell area at RTL freeze.
+
+What it leaves out:
+
+- The final databases, which do not exist yet. Fill cells, antenna diodes and repair buffers appear only there, so the rules for them were tried on a placed database with 128 diodes and a buffer added in the session, which passed.
+- The function of an enable's cone. Its sources are checked, so an AND in place of the OR would pass.
+- Buffers and clamp gates are found by the names of their masters. A clamp gate that the flow replaced by another function, or a buffer built from two inverters, fails the check and must be looked at.
+- Inside ``rbn_core``, the path from an output pin back to its register, and the supply of each clamp gate's row. Every cell of the top is on VDD by construction.

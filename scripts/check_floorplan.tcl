@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 source $::env(FLOW_DIR)/outline.tcl
 source $::env(FLOW_DIR)/scripts/scan_procs.tcl
+source [file join [file dirname [info script]] pin_edges.tcl]
 
 set block [ord::get_db_block]
 set level $::env(DESIGN_NAME)
@@ -195,12 +196,10 @@ foreach bterm [$block getBTerms] {
   set north [expr {[$box yMax] == [$die yMax]}]
   set south [expr {[$box yMin] == [$die yMin]}]
   set over_shell [expr {[$box xMax] <= [ord::microns_to_dbu $shell_width] && [$box xMax] <= [$die dx] / 3}]
-  if {$level eq "rbn_core" || (![string match s_axis_* $name] && ![string match m_axis_* $name])} {
-    set ok $west
-  } elseif {[string match s_axis_* $name]} {
-    set ok [expr {$north && $over_shell}]
-  } else {
-    set ok [expr {$south && $over_shell}]
+  switch [pin_edge $level $name] {
+    west  { set ok $west }
+    north { set ok [expr {$north && $over_shell}] }
+    south { set ok [expr {$south && $over_shell}] }
   }
   if {!$ok} {
     lappend misplaced $name
