@@ -229,3 +229,76 @@ check-layout-bad:
 	  echo "$$name: $$line"; \
 	done; \
 	exit $$status
+
+# FLAT TIMING
+# Each level's final netlist with the SPEF that sign-off extracted from it.
+.PHONY: flat-timing flat-timing-bad
+FLAT_TOP_OUT ?= build/signoff/triglav_rbn
+FLAT_CORE_OUT ?= build/signoff/rbn_core
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_CORE_NETLIST ?= $(FLAT_CORE_OUT)/layout/final.v
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_OUT)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_OUT)/parasitics/fast_1p32V_m40C.spef
+FLAT_CORE_SPEF_SLOW ?= $(FLAT_CORE_OUT)/parasitics/slow_1p08V_125C.spef
+FLAT_CORE_SPEF_FAST ?= $(FLAT_CORE_OUT)/parasitics/fast_1p32V_m40C.spef
+FLAT_SPEFS ?= --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \
+  --core-spef-slow $(FLAT_CORE_SPEF_SLOW) --core-spef-fast $(FLAT_CORE_SPEF_FAST)
+FLAT_OPTIONS ?=
+
+flat-timing:
+	scripts/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --core-netlist $(FLAT_CORE_NETLIST) \
+	  $(FLAT_SPEFS) $(FLAT_OPTIONS)
+
+# The core's SPEF without the nets of bank 7, as if extracted from another
+# layout, must fail the annotation check, and that check alone.
+FLAT_BAD = build/flat/bad
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)
+	awk -f tests/cases/spef_lost_slice.awk $(FLAT_CORE_SPEF_SLOW) > $(FLAT_BAD)/rbn_core_lost_slice.spef
+	! cmp -s $(FLAT_CORE_SPEF_SLOW) $(FLAT_BAD)/rbn_core_lost_slice.spef
+	scripts/flat_timing.sh --top-netlist $(FLAT_TOP_NETLIST) --core-netlist $(FLAT_CORE_NETLIST) \
+	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --core-spef-slow $(FLAT_BAD)/rbn_core_lost_slice.spef \
+	  --modes func_on --corners slow $(FLAT_OPTIONS) --out $(FLAT_BAD)/run > $(FLAT_BAD)/run.log 2>&1; \
+	  test $$? = 2
+	grep '^FAIL' $(FLAT_BAD)/run/func_on_slow/flat_timing.log
+	test "$$(grep -c '^FAIL' $(FLAT_BAD)/run/func_on_slow/flat_timing.log)" = 1
+	grep -q '^FAIL annotation: ' $(FLAT_BAD)/run/func_on_slow/flat_timing.log
+
+# SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off command and
+# our own checks on the final databases. It takes hours and runs outside CI.
+# The partition's run must come first, since the top's check of its levels
+# reads it.
+FINAL_CORE = $(call results,rbn_core)/6_final.odb
+FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-build signoff-run own-checks
+
+signoff: signoff-build
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-build:
+	$(MAKE) place-core
+	$(MAKE) -f flow/backend.mk core
+	$(MAKE) place-top
+	$(MAKE) -f flow/backend.mk top
+
+signoff-run:
+	@status=0; \
+	signoff run signoff/rbn_core.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/triglav_rbn.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-flush CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) \
+	  TOP_CHAINS=$(call reports,triglav_rbn)/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory power-sim CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status

@@ -14,8 +14,8 @@ CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
 include flow/stage.mk
 
-.PHONY: core top cts-core grt-core route-core gds-core views-core-final \
-  cts-top grt-top route-top gds-top
+.PHONY: core top cts-core grt-core route-core eco-core gds-core views-core-final \
+  cts-top grt-top route-top eco-top gds-top
 
 core: views-core-final
 top: gds-top
@@ -33,8 +33,15 @@ grt-core: cts-core
 route-core: grt-core
 	$(call stage,rbn_core,route,grt,$(CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-gds-core: route-core
-	$(call stage,rbn_core,gds,route,\
+# The last repair runs on extracted parasitics of the routed database, as an
+# ECO that routes only the nets it touched.
+eco_round = run RUN_SCRIPT=$(CURDIR)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+eco-core: route-core
+	$(call stage,rbn_core,eco,route,$(CORE) $(eco_round),flow/backend/eco.tcl)
+
+gds-core: eco-core
+	$(call stage,rbn_core,gds,eco,\
 	  $(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # The typical bank view gets the same load limit fix as the other two.
@@ -67,6 +74,9 @@ grt-top: cts-top
 route-top: grt-top
 	$(call stage,triglav_rbn,route,grt,$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-gds-top: route-top
-	$(call stage,triglav_rbn,gds,route,\
+eco-top: route-top
+	$(call stage,triglav_rbn,eco,route,$(TOP) $(eco_round),flow/backend/eco.tcl)
+
+gds-top: eco-top
+	$(call stage,triglav_rbn,gds,eco,\
 	  $(TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

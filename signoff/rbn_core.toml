@@ -47,6 +47,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0                     # a clamp input in the shell and about 100 um of route
 
+# The kit's bank views give A_DOUT a max_capacitance of 6.4e-14 in a file
+# whose capacitance unit is the picofarad, a limit that no load meets. The
+# value is the macro's 64 fF written in farads, and the flow repairs to that.
+[[timing.macro_pin]]
+name = ["g_bank*.u_slice.u_bank.u_sram/A_DOUT*"]
+reason = "Liberty limit of 6.4e-14 pF, a unit slip for 64 fF; the loads stay within the pin's tables and under 64 fF in the flow"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ijtag_rst_n"]
@@ -97,3 +104,28 @@ reason = "bits 15:12 are reserved in every core register and read as 0"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock, open while the launching clock is low"
+
+[[coverage.exclude]]
+module = "rbn_bist_engine"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only ever assigned IDLE to DRAIN (0 to 5), so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "rbn_bist_engine"
+text = ["end else if (mismatch & !fail) begin"]
+reason = "a mismatch needs an SRAM that returns other data than was written; the macro's model has no fault and takes only the BIST port while A_BIST_EN is 1, so no input of the design leads here"
+
+[[coverage.exclude]]
+module = "rbn_packer"
+text = ["lane <= (view_end || lane == LANE_BITS'(LANES - 1)) ? '0 : lane + 1'b1;"]
+reason = "LANES is 1, so lane stays 0, which equals LANES - 1; the increment arm serves two or more lanes"
+
+[[coverage.exclude]]
+module = "rbn_scheduler"
+text = ["if (lane >= LANES) begin"]
+reason = "LANES is 1 and rotation stays 0, so lane = rotation + r is 0 and never reaches LANES"
+
+[[coverage.exclude]]
+module = "rbn_scheduler"
+text = ["rotation <= (rotation == 2'(LANES - 1)) ? 2'd0 : rotation + 2'd1;"]
+reason = "LANES is 1, so rotation resets to 0 and always equals LANES - 1; the increment arm serves two or more lanes"
