@@ -28,8 +28,10 @@ step lock signoff lock
 step bench_top signoff run signoff/triglav_rbn.toml --only lock,design,bench -j 6 --out build/test/bench_top
 step bench_core signoff run signoff/rbn_core.toml --only lock,design,bench -j 6 --out build/test/bench_core
 
-# The mutant checks run beside the flow, six threads against its eight.
+# The coverage and mutant checks run beside the flow, six threads against its eight.
 (
+  step coverage_top signoff run signoff/triglav_rbn.toml --only lock,design,coverage -j 6 --out build/test/coverage_top
+  step coverage_core signoff run signoff/rbn_core.toml --only lock,design,coverage -j 6 --out build/test/coverage_core
   step mutants_top signoff run signoff/triglav_rbn.toml --only mutants -j 6 --out build/test/mutants_top
   step mutants_core signoff run signoff/rbn_core.toml --only mutants -j 6 --out build/test/mutants_core
 ) &

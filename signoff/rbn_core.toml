@@ -1,4 +1,5 @@
 include = ["signoff/rbn_core.limits.toml", "flow/rbn_core/power_sources.toml"]
+patience = 3
 design = "designs/rbn_core.json"
 
 [files]

@@ -1,4 +1,5 @@
 include = ["signoff/triglav_rbn.limits.toml", "flow/triglav_rbn/power_sources.toml"]
+patience = 3
 design = "design.json"
 
 [files]
@@ -97,3 +98,28 @@ name = "rbn_core"
 lef = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core.lef"
 gds = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.gds"
 lib = { slow = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core_slow.lib", typical = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core_typ.lib", fast = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/final/rbn_core_fast.lib" }
+
+[[coverage.exclude]]
+module = "rbn_bist_engine"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only ever assigned IDLE to DRAIN (0 to 5), so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "rbn_bist_engine"
+text = ["end else if (mismatch & !fail) begin"]
+reason = "a mismatch needs an SRAM that returns other data than was written; the macro's model has no fault and takes only the BIST port while A_BIST_EN is 1, so no input of the design leads here"
+
+[[coverage.exclude]]
+module = "rbn_packer"
+text = ["lane <= (view_end || lane == LANE_BITS'(LANES - 1)) ? '0 : lane + 1'b1;"]
+reason = "LANES is 1, so lane stays 0, which equals LANES - 1; the increment arm serves two or more lanes"
+
+[[coverage.exclude]]
+module = "rbn_scheduler"
+text = ["if (lane >= LANES) begin"]
+reason = "LANES is 1 and rotation stays 0, so lane = rotation + r is 0 and never reaches LANES"
+
+[[coverage.exclude]]
+module = "rbn_scheduler"
+text = ["rotation <= (rotation == 2'(LANES - 1)) ? 2'd0 : rotation + 2'd1;"]
+reason = "LANES is 1, so rotation resets to 0 and always equals LANES - 1; the increment arm serves two or more lanes"

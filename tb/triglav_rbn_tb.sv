@@ -792,7 +792,7 @@ module triglav_rbn_tb;
       "sustained":    watchdog_us = 1200;
       "bist":         watchdog_us = 2500;
       "modes":        watchdog_us = 3000;
-      "malformed":    watchdog_us = 4000;
+      "malformed":    watchdog_us = 7000;
       default:        watchdog_us = 1500;
     endcase
     run_test();
@@ -1070,6 +1070,24 @@ module triglav_rbn_tb;
     write_ok(ADDR_ERROR, 32'h2);
     expect_read(ADDR_ERROR, 32'hF, 32'h0, "ERROR after clearing the timeout");
 
+    // PWR_ON cleared while the request waits for the switch
+    write_ok(ADDR_PWR_TIMEOUT, 32'hFFFF);
+    write_ok(ADDR_CTRL, 32'd1);
+    start = hclk_cycle;
+    while (!pwr_sw_req && hclk_cycle - start < 100)
+      @(posedge hclk);
+    check(pwr_sw_req == 1'b1, "withdrawn request: pwr_sw_req did not rise");
+    read_state(state);
+    check(state == STATE_REQUEST, $sformatf("withdrawn request: state %0d while the switch is silent", state));
+    write_ok(ADDR_CTRL, 32'd0);
+    start = hclk_cycle;
+    while (pwr_sw_req && hclk_cycle - start < 20)
+      @(posedge hclk);
+    check(pwr_sw_req == 1'b0, "withdrawn request: pwr_sw_req still high 20 hclk cycles after PWR_ON was cleared");
+    wait_state(STATE_OFF, 100, "withdrawn request");
+    expect_read(ADDR_ERROR, 32'hF, 32'h0, "ERROR after a withdrawn request");
+    expect_read(ADDR_CTRL, 32'h1, 32'h0, "CTRL after a withdrawn request");
+
     // recovery
     u_switch.responsive = 1'b1;
     write_ok(ADDR_PWR_TIMEOUT, 32'hFFFF);
@@ -1081,7 +1099,9 @@ module triglav_rbn_tb;
   // POWER LOSS IN MID-VIEW
   task automatic test_power_loss();
     longint lost_cycle;
+    longint start;
     int r;
+    int state;
     logic [31:0] status;
     power_up("power loss");
     load_tables(rbn_geometry::random_tables(2, stimulus));
@@ -1128,6 +1148,33 @@ module triglav_rbn_tb;
     expect_read(ADDR_CORE_STATUS, 32'h7, 32'h0, "tables after power loss");
     queue_readings(3);
     drain(10000, "after power loss");
+
+    // acknowledge lost during power down, while the request is still high
+    write_ok(ADDR_ERROR, 32'hF);
+    queue_readings(4);
+    write_ok(ADDR_CTRL, 32'd0);
+    start = hclk_cycle;
+    read_state(state);
+    while (state == STATE_ON && hclk_cycle - start < 100)
+      read_state(state);
+    check((state == STATE_CLAMP || state == STATE_RELEASE) && pwr_sw_req,
+          $sformatf("loss in power down: state %0d, pwr_sw_req %0d when the acknowledge fell", state, pwr_sw_req));
+    u_switch.drop();
+    start = hclk_cycle;
+    while (pwr_sw_req && hclk_cycle - start < 20)
+      @(posedge hclk);
+    check(pwr_sw_req == 1'b0, "loss in power down: pwr_sw_req still high 20 hclk cycles after the acknowledge fell");
+    wait_state(STATE_OFF, 200, "loss in power down");
+    read_ok(ADDR_STATUS, status);
+    check(!status[STATUS_CORE_ON], "loss in power down: STATUS.CORE_ON is 1");
+    read_ok(ADDR_ERROR, status);
+    $display("note: ERROR reads %h after the acknowledge fell in power down", status[3:0]);
+    write_ok(ADDR_ERROR, 32'hF);
+    drain(10000, "loss in power down");
+    power_up("after a loss in power down");
+    expect_read(ADDR_CORE_STATUS, 32'h7, 32'h0, "core after a loss in power down");
+    queue_readings(2);
+    drain(10000, "after a loss in power down");
   endtask
 
   // CORE RESET ALONE
@@ -1371,24 +1418,36 @@ module triglav_rbn_tb;
     expect_read(12'h80C, 32'hFFFF_FFFF, 32'h0, "unmapped core address");
     write_ok(ADDR_ERROR, 32'hF);
 
-    // a one-cycle core reset while a write is outstanding, at several points of the access
-    for (int offset = 1; offset <= 8; offset++) begin
+    // A one-cycle core reset at several points of a write. At offsets 0 and below the reset
+    // comes first, so that the synchronized ready level falls at or after the address phase.
+    for (int offset = -2; offset <= 8; offset++) begin
       outstanding = 1'b0;
       @(posedge hclk);
       #(1ns);
       fork
-        access(1'b1, ADDR_CORE_CTRL, 32'(offset + 2) << 8, data, error);
         begin
-          @(posedge hclk);
-          repeat (offset)
+          if (offset < 0) begin
+            repeat (-offset)
+              @(posedge hclk);
+            #(1ns);
+          end
+          access(1'b1, ADDR_CORE_CTRL, 32'(offset + 2) << 8, data, error);
+        end
+        begin
+          if (offset > 0) begin
             @(posedge hclk);
-          #(2.2ns);
+            repeat (offset)
+              @(posedge hclk);
+            #(2.2ns);
+          end
           outstanding = !ahb_hreadyout;
           core_rst_n = 1'b0;
           #(core_period * 1ns);
           core_rst_n = 1'b1;
         end
       join
+      if (offset <= 0)
+        check(error, $sformatf("write %0d hclk cycles after a core reset began ended without ERROR", -offset));
       if (offset == 1)
         check(error, "write cut by a one-cycle core reset early in the access ended without ERROR");
       $display("bridge: reset %0d hclk cycles into the access, outstanding %0d, response %s", offset, outstanding,
@@ -1457,6 +1516,45 @@ module triglav_rbn_tb;
     queue_readings(64);
     drain(600000, "window full of views");
     check(views_seen == 23, $sformatf("malformed: %0d views after the burst, expected 23", views_seen));
+
+    // The writer counts readings modulo 192 and rounds the count up to a focal cycle at a fault.
+    // This session at SPAN 15 takes the count through both of its wraps. Groups of 59 readings and
+    // a short one restart the window before any view is complete and bring the count to 180.
+    // 68 readings then wrap it with views at bases 180, 184 and 188. From 56, three more groups end
+    // with a short reading at 190, which rounds it to 0. The last fault follows the 61st reading,
+    // while the view released at 60 still reads slot 0, and must round the count to 64.
+    sink_stall = 0;
+    set_enable(1'b0);
+    wait_idle(2000, "malformed leave");
+    load_tables(rbn_geometry::fan(15, 0.0, 1'b0));
+    queue_readings(1);
+    drain(10000, "malformed bypass reading");
+    set_enable(1'b1);
+    repeat (20)
+      @(posedge core_clk);
+    next_focal = 0;
+    for (int group = 0; group < 3; group++) begin
+      queue_readings(59);
+      queue_reading(next_index, next_focal, 100);
+    end
+    queue_readings(68);
+    drain(200000, "count wrap");
+    check(views_seen == 26, $sformatf("malformed: %0d views across the count wrap, expected 26", views_seen));
+    queue_reading(next_index, next_focal, 100);
+    queue_readings(3);
+    for (int group = 0; group < 2; group++) begin
+      queue_readings(59);
+      queue_reading(next_index, next_focal, 100);
+    end
+    queue_readings(14);
+    queue_reading(next_index, next_focal, 100);
+    queue_readings(62);
+    queue_reading(next_index, next_focal, 100);
+    queue_readings(62);
+    drain(250000, "short readings at counts 190 and 61");
+    expect_read(ADDR_CORE_ERROR, 32'hF, 32'h1, "CORE_ERROR after the short readings");
+    check(views_seen == 28,
+          $sformatf("malformed: %0d views after the short readings at counts 190 and 61, expected 28", views_seen));
   endtask
 
   // REBIN, BYPASS, REBIN IN MID-STREAM

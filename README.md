@@ -36,6 +36,8 @@ Figures come from commit `b76729a` (RTL unchanged since `72a23d9`).
 | Utilization | 52% | 53.1% (trial outline) | `make place-top` |
 | Mutants caught, triglav_rbn | 85% all, 70% control | 27 of 30, 15 of 20 | `signoff run --only mutants` |
 | Mutants caught, rbn_core | 85% all, 70% control | 26 of 30, 16 of 20 | `signoff run --only mutants` |
+| Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
+| Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches (99.1% and 98.3% before the 5 exclusions) | `signoff run --only coverage` |
 | Setup and hold, every mode, extracted | no negative slack | not run | |
 | Static IR drop | under 2% at 1.25 x workload | not run | |
 | DRC, LVS | clean | not run | |
