@@ -14,11 +14,11 @@ CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
 include flow/stage.mk
 
-.PHONY: core top cts-core grt-core route-core eco-core gds-core views-core-final \
-  cts-top grt-top route-top eco-top gds-top
+.PHONY: core top cts-core grt-core route-core eco-core gds-core views-core-final picture-core \
+  cts-top grt-top route-top eco-top gds-top picture-top
 
-core: views-core-final
-top: gds-top
+core: views-core-final picture-core
+top: picture-top
 
 # RBN_CORE
 # Each stage starts from the placed database of the main Makefile's place
@@ -34,15 +34,28 @@ route-core: grt-core
 	$(call stage,rbn_core,route,grt,$(CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The last repair runs on extracted parasitics of the routed database, as an
-# ECO that routes only the nets it touched.
-eco_round = run RUN_SCRIPT=$(CURDIR)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# ECO that routes only the nets it touched. Its result is extracted again for
+# the log.
+eco_extract = run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_extract.tcl
+eco_round = $(eco_extract) RUN_LOG_NAME_STEM=5_4_extract ECO_ODB=5_3_fillcell.odb \
+    ECO_SPEF=$(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/5_3_fillcell.spef && \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+    ECO_SPEF=$(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/5_3_fillcell.spef && \
+  $(call orfs,$(1)) $(eco_extract) RUN_LOG_NAME_STEM=5_4_check ECO_ODB=5_route.odb \
+    ECO_SPEF=$(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/5_route.spef
 
 eco-core: route-core
-	$(call stage,rbn_core,eco,route,$(CORE) $(eco_round),flow/backend/eco.tcl)
+	$(call stage,rbn_core,eco,route,$(CORE) $(call eco_round,rbn_core),\
+	  flow/backend/eco.tcl flow/backend/eco_extract.tcl)
+
+picture = run RUN_SCRIPT=$(CURDIR)/flow/backend/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
 gds-core: eco-core
 	$(call stage,rbn_core,gds,eco,\
 	  $(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+picture-core: gds-core
+	$(call stage,rbn_core,picture,gds,$(CORE) $(picture),flow/backend/picture.tcl)
 
 # The typical bank view gets the same load limit fix as the other two.
 TYP_BANK_LIB = $(BUILD)/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -75,8 +88,12 @@ route-top: grt-top
 	$(call stage,triglav_rbn,route,grt,$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 eco-top: route-top
-	$(call stage,triglav_rbn,eco,route,$(TOP) $(eco_round),flow/backend/eco.tcl)
+	$(call stage,triglav_rbn,eco,route,$(TOP) $(call eco_round,triglav_rbn),\
+	  flow/backend/eco.tcl flow/backend/eco_extract.tcl)
 
 gds-top: eco-top
 	$(call stage,triglav_rbn,gds,eco,\
 	  $(TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+picture-top: gds-top
+	$(call stage,triglav_rbn,picture,gds,$(TOP) $(picture),flow/backend/picture.tcl)

@@ -1,20 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
-source $::env(BACKEND_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# The flow's repairs ran on estimates. This round reads the routed wires, and
-# its margins cover the gap to sign-off's extraction.
+# The flow's repairs ran on estimates. This round reads the routed wires as
+# eco_extract.tcl extracted them, and its margins cover the gap to
+# sign-off's extraction.
 set setup_margin 0.03
 set hold_margin 0.03
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $::env(BACKEND_SDC_FILE)
+read_spef $::env(ECO_SPEF)
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "Extracted before the round: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
   puts "No repair needed"
   write_db $::env(RESULTS_DIR)/5_route.odb
@@ -24,20 +23,36 @@ if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
 # REPAIR
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-detailed_placement
 
-# Nets of every new, resized or moved cell lose their wires and are routed
+# Cells that repair left alone are locked while the new ones are legalized,
+# so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of every new, resized, moved or flipped cell lose their wires and are routed
 # again. The rest keep theirs.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[info exists before($name)] && $before($name) eq $now} {
     continue
   }
@@ -55,7 +70,9 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets rerouted: [dict size $touched]"
-global_route -end_incremental
+# A crowded spot left to the detailed router is cheaper than a failed
+# round.
+global_route -end_incremental -allow_congestion
 
 # ROUTE
 set_thread_count $::env(NUM_CORES)
@@ -63,9 +80,4 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "Extracted after the round: setup %.3f ns, hold %.3f ns" \
-  [worst_slack -max] [worst_slack -min]]
 write_db $::env(RESULTS_DIR)/5_route.odb
