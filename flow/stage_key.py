@@ -30,10 +30,21 @@ FIRST_STAGE = {
 # The back end's stages, after placement, by the flow stage whose variables
 # they read first. Our own variables of the back end are listed by hand.
 BACKEND_STAGES = ["cts", "grt", "route", "final"]
-BACKEND_FLOW_STAGE = {"cts": "cts", "grt": "grt", "route": "route", "gds": "final"}
+# Stages of our own (the ECO round, the views, the picture) count only the
+# variables listed for them here.
+BACKEND_FLOW_STAGE = {
+    "cts": "cts",
+    "grt": "grt",
+    "route": "route",
+    "eco": "eco",
+    "gds": "final",
+    "views_final": "views",
+    "picture": "picture",
+}
 BACKEND_FIRST_STAGE = {
     "BACKEND_SDC_FILE": "cts",
     "BANK_CLOCK_LATE": "cts",
+    "TYP_LIB_FILES": "views",
 }
 
 

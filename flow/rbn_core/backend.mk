@@ -22,3 +22,9 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/antennas.tcl
 
 # Decap cells break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINAL REPORT
+# The partition has no VDD. Its drop on VDD_SW is the sign-off command's
+# figure, so the flow's own analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
