@@ -75,8 +75,18 @@ puts "ECO nets rerouted: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
 # ROUTE
+# The nets that were routed again can break antenna rules again, so
+# antenna repair and routing go round until the checker finds none.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  puts "Antenna violations left after the ECO round"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -8,6 +8,11 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
   }
 }
 foreach inst [$block getInsts] {

@@ -17,3 +17,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/partition_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# GDS
+# The partition's layout is merged into the top's.
+export ADDITIONAL_GDS += $(CORE_RESULTS)/6_final.gds
