@@ -89,6 +89,11 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after floorplan; the RTL ties the shell's scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ (10) and SEQ (11) start a transfer alike and IDLE (00) and BUSY (01) start none, so only bit 1 decides"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock, open while the launching clock is low"
