@@ -37,11 +37,12 @@ core under ``u_core``                                      chains 0 and 1 not st
 ``rbn_core`` with chain 3 cut                    8         FAIL chain 3 (pattern never seen), the rest pass      46 s
 ``triglav_rbn`` with the sequencer out of test   2 + 8     FAIL shell holds (``pwr_sw_req`` 0 at all 1,026       46 s
 mode                                                       samples), the chains pass
+``rbn_core`` final (``6_final.odb``)             8         PASS, 7,695 flops, 1,048 shifts                       78 s
+``triglav_rbn`` final, with the final core       2 + 8     PASS, 8,286 flops, 1,048 shifts, the shell holds      103 s
 ================================================ ========= ===================================================== ========
 
-What it leaves out:
+The final rows come from ``make own-checks`` targets on the first full pass (``runs/first_pass.rst``). What it leaves out:
 
-- the shell's chains 0 and 1 until the top is placed and stitched (pass the top's chain report then);
 - capture cycles, since ``scan_en`` never falls, and any fault coverage;
 - clock skew between the chains' clocks. They run in phase, so a lockup latch is passed but its margin is not tested;
 - timing, as the simulation has no delays besides the 100 ps above.
@@ -78,7 +79,15 @@ Netlists                            Result                                      
 ``m_axis_tvalid`` clamp removed     FAIL clamp outputs X from the first sample (11.6 ns), and the    14 s
                                     run stops after step 2. The bypass beats still matched, so only
                                     the clamp check sees this fault
+``triglav_rbn`` synthesized,        PASS at every step, 25,033 control output samples and 4,019      271 s
+``rbn_core`` final                  clamp samples. The view equals the reference model in all
+                                    1,536 beats
+``triglav_rbn`` final               does not run: the testbench reads the clamps at the ports of     n/a
+                                    ``u_clamps``, which the flat final netlist no longer has (28
+                                    elaboration errors)
 =================================== ================================================================ =========
+
+The power simulation of the final top is open. Its probes must name the clamp gates' pins of the flat netlist before it can replace the synthesized top.
 
 The full run takes three to four minutes, over the two minutes that we aimed at. Icarus spends about 14 ms on each ``core_clk`` cycle with 7,000 flops on the clock, even with the core in reset, and the first view alone needs about 9,500 cycles.
 
@@ -145,11 +154,20 @@ Check               Result
 bad inputs          Every case fails its own check alone. ``utilization`` 59.33%, ``pin_sides`` names ``s_axis_tvalid`` and ``rbn_core reg_ready``, ``clamps`` names ``extra_load/A``, two drivers of the stream enable, and an ijtag enable from ``u_seq/clamp_open``.
 =================== ========================================================================================================
 
-The utilization miss comes from the trial outline. Its die was derived from the planned 720,000 um2 of cells, and the placed levels hold 855,925 um2. The outline is fixed from the measured cell area at RTL freeze.
+Results on the final databases of both levels (``6_final.odb``, from the first full pass, ``runs/first_pass.rst``):
+
+=================== ========================================================================================================
+Check               Result
+=================== ========================================================================================================
+``utilization``     FAIL, 54.63%. Top cells 85,271.4 um2 (5,098), ``rbn_core`` cells 926,345.5 um2 (47,204), SRAMs 5,899,603.4 um2, over the same core area. Fill left out: 109,233 cells at the top and 1,371,757 in ``rbn_core``.
+``pin_sides``       PASS, 0 of 561 pins off their edge.
+``clamps``          PASS, 128 core outputs to 128 clamp gates through 5 buffers, with 129 antenna diodes on the way.
+=================== ========================================================================================================
+
+The utilization miss comes from the trial outline. Its die was derived from the planned 720,000 um2 of cells, and the routed levels hold 1,011,617 um2. The outline is fixed from this measured area at RTL freeze (README).
 
 What it leaves out:
 
-- The final databases, which do not exist yet. Fill cells, antenna diodes and repair buffers appear only there, so the rules for them were tried on a placed database with 128 diodes and a buffer added in the session, which passed.
 - The function of an enable's cone. Its sources are checked, so an AND in place of the OR would pass.
 - Buffers and clamp gates are found by the names of their masters. A clamp gate that the flow replaced by another function, or a buffer built from two inverters, fails the check and must be looked at.
 - Inside ``rbn_core``, the path from an output pin back to its register, and the supply of each clamp gate's row. Every cell of the top is on VDD by construction.

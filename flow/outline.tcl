@@ -141,10 +141,14 @@ proc level_taps {level} {
   if {$level eq "rbn_core"} {
     return [dict create VDD_SW [core_taps VDD_SW 0] VSS [core_taps VSS 0]]
   }
+
+  # The partition's stripes lie inside its macro at the top, so a tap on
+  # them lands on no wire of the top. Its VDD_SW and VSS taps are judged in
+  # the partition's own run, and the top lists only the taps on its own
+  # metal.
   return [dict create \
     VDD [concat [list [shell_tap $top_vdd_tm1_offset]] [band_taps]] \
-    VSS [concat [list [shell_tap $top_vss_tm1_offset]] [core_taps VSS $core_x]] \
-    VDD_SW [core_taps VDD_SW $core_x]]
+    VSS [list [shell_tap $top_vss_tm1_offset]]]
 }
 
 proc toml_sources {net taps} {
@@ -165,6 +169,7 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
     "die triglav_rbn"  { puts "0 0 $die_width $die_height" }
     "core triglav_rbn" { puts "$top_margin_x $top_margin_y $die_width [expr {$die_height - $top_margin_y}]" }
     "sources rbn_core" - "sources triglav_rbn" {
+      puts "# Written by make power-sources from flow/outline.tcl"
       puts {[power]}
       dict for {net taps} [level_taps $level] {
         puts [toml_sources $net $taps]

@@ -70,6 +70,29 @@ As a check of the annotation, the core's reset recovery path into ``g_bank[11].u
 
 The eight sessions took 106 s, two at a time.
 
+Final netlists
+--------------
+
+``make flat-timing`` on the first full pass (``first_pass.rst``): each level's ``layout/final.v`` and the SPEF of each corner from its sign-off run, clocks propagated.
+
+========== ====== ========= ========= ========== ======== ======== ========= ============= =============== =========== ========== =============== =========== ============= ======
+Mode       Corner Setup WNS Setup TNS Setup ends Hold WNS Hold TNS Hold ends Into core S/H Out of core S/H Pulse width A_DOUT cap Cap/slew/fanout Unannotated Unconstrained Result
+========== ====== ========= ========= ========== ======== ======== ========= ============= =============== =========== ========== =============== =========== ============= ======
+func_on    slow   -0.725    -3.743    10         -0.061   -0.174   6         1.451/1.890   4.186/0.868     0           768        3/8/17          0           0             miss
+func_off   slow   1.859     0.000     0          0.267    0.000    0         6.196/1.890   n/a/n/a         0           768        3/8/17          0           0             met
+scan_shift slow   4.135     0.000     0          -0.061   -0.174   6         4.135/0.248   8.411/0.716     0           768        3/8/15          0           0             miss
+mbist      slow   -0.725    -3.743    10         -0.061   -0.174   6         1.451/1.890   4.186/0.868     0           768        3/8/17          0           0             miss
+func_on    fast   4.591     0.000     0          -0.230   -13.914  121       7.280/0.705   8.392/0.111     0           768        0/0/17          0           0             miss
+func_off   fast   4.287     0.000     0          0.045    0.000    0         9.312/0.705   n/a/n/a         0           768        0/0/17          0           0             met
+scan_shift fast   8.679     0.000     0          -0.230   -13.914  121       8.679/0.012   11.340/0.111    0           768        0/0/15          0           0             miss
+mbist      fast   4.591     0.000     0          -0.230   -13.914  121       7.280/0.705   8.392/0.111     0           768        0/0/17          0           0             miss
+========== ====== ========= ========= ========== ======== ======== ========= ============= =============== =========== ========== =============== =========== ============= ======
+
+- The setup miss is inside the partition (bank 0's read register to the lane's tap register) and equals the partition's own run, -0.725 ns.
+- Flat, the port delays on ``core_clk`` count from a reference pin inside the partition, whose mean arrival (2.400 ns) is earlier than the shell's registers' (2.702 ns). The 121 hold misses at fast are on the shell's stream input registers behind those ports. The top's own run, which counts from the shell's registers, meets hold there (+0.045 ns). Which reference is right for the chip is open.
+- The first run counted 216 drivers with no load as unannotated (the tree builder's dummy loads and ``ahb_htrans[0]``) and failed every session. Such drivers are now noted and not counted, and ``make flat-timing-bad`` still fails on the annotation alone (1,573 drivers).
+- In func_off the first run stopped on the mean arrival of the stopped core clock. Pins with no finite arrival are now skipped.
+
 Bad input
 ---------
 
@@ -83,8 +106,7 @@ The two SPEFs swapped by hand also failed, with 201,186 and 20,472 reader warnin
 Left out
 --------
 
-- Nothing has been run on the routed netlists, with sign-off's SPEFs or with propagated clocks. The SPEF file names in the Makefile follow the sign-off's parasitics folder and its corner names, and must be checked against its first run.
 - With propagated clocks the port delays count from a register that may lie in the core. How far this moves the top's port budgets from sign-off's is printed but not judged.
 - Hold in scan shift between the three clocks, and on scan data pins in every mode, is timed as the SDC leaves it, against the same 20 MHz edges.
-- The annotation limit is 10 drivers. What the final SPEFs leave unannotated has not been seen.
+- The annotation limit is 10 drivers with a load. The final SPEFs left none.
 - Recovery and removal count in setup and hold slack, and pulse width in its own count. Clock gating checks are the gate cells' own Liberty checks.

@@ -10,6 +10,8 @@ place_trial             rbn_core     placement    -0.216     -0.993     n/a     
 place_trial             triglav_rbn  placement    +2.216     0.000      n/a     0          n/a         70,328
 backend_core_trial      rbn_core     clock tree   +0.04      0.000      +0.05   n/a        n/a         n/a
 backend_core_trial      rbn_core     global route +0.17      0.000      -0.003  0          n/a         n/a
+first_pass              rbn_core     sign-off     -0.725     -4.302     -0.029  0          not finished 926,346
+first_pass              triglav_rbn  sign-off     +1.859     0.000      +0.040  0          not finished 85,271
 ======================= ============ ============ ========== ========== ======= ========== =========== ===============================
 
 Records:
@@ -19,3 +21,5 @@ Records:
 - ``place_trial.rst``: the trial placement of both levels.
 - ``crossings_placed.rst``: the crossing check on the placed netlists.
 - ``backend_core_trial.rst``: the first clock tree and global route of ``rbn_core``.
+- ``first_pass.rst``: both levels to GDS and the whole sign-off run at each level.
+- ``flat_timing.rst``: flat timing of both final netlists in sta.

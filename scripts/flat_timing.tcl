@@ -7,6 +7,19 @@ set notes {}
 sta::set_thread_count $::env(FLAT_THREADS)
 file mkdir $out
 
+proc driver_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
 proc fail {message} {
   global failures
   puts "FAIL $message"
@@ -104,15 +117,28 @@ if {$top_spef ne ""} {
       fail "[llength $lines] warnings reading $spef"
     }
   }
+  # A driver with no load has no wire to annotate, such as the tree
+  # builder's dummy loads or an unread input, so only the rest count.
   set text [captured {report_parasitic_annotation -report_unannotated}]
   set unannotated 0
+  set loadless 0
+  set listing 0
   foreach line [split $text "\n"] {
-    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-      incr unannotated $count
+    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {[driver_loads $name] == 0} {
+        incr loadless
+      } else {
+        incr unannotated
+      }
     }
   }
   if {![regexp {Found \d+ unannotated drivers} $text]} {
     stop "report_parasitic_annotation gave no count"
+  }
+  if {$loadless > 0} {
+    lappend notes "$loadless unannotated drivers with no load, not counted"
   }
   if {$unannotated > $::env(FLAT_UNANNOTATED_MAX)} {
     fail "annotation: $unannotated drivers unannotated or partly annotated, over $::env(FLAT_UNANNOTATED_MAX)"
@@ -281,10 +307,19 @@ proc mean_latency {clock inside} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -clock $clock] {
-    if {[string match $core_path/* [get_full_name $pin]] == $inside} {
-      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-      incr count
+    if {[string match $core_path/* [get_full_name $pin]] != $inside} {
+      continue
     }
+
+    # A stopped clock (func_off) leaves the pin with no finite arrival.
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]
+        || abs($late) > 1e6 || abs($early) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + ($late + $early) / 2}]
+    incr count
   }
   return [expr {$count ? [format %.3f [expr {$sum / $count}]] : "n/a"}]
 }

@@ -10,6 +10,12 @@ gds = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# The partition has over 10,000 cells, so a release run leaves the kit's
+# extra rules out, and every run does so too. With them, the first full run
+# had not finished its deck after 80 minutes.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func_on"
 sdc = ["constraints/rbn_core.sdc"]

@@ -97,18 +97,5 @@ foreach line [split $route_log "\n"] {
 close $report
 
 # PICTURE
-# The grid and its pins are dropped from this session's copy so that the
-# cells show.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        odb::dbBPin_destroy $bpin
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] hide_grid.tcl]
 save_image -width 2400 $::env(REPORTS_DIR)/3_placed.png
