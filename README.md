@@ -47,8 +47,8 @@ Figures below come from the first full pass on commit `cca9794` and its successo
 | Mutants caught, rbn_core | 85% all, 70% control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches (99.1% and 98.3% before the 5 exclusions) | `signoff run --only coverage` |
-| Static IR drop, rbn_core | 1.2% of the supply at the workload | passes on VDD_SW and VSS from the plan's taps | `signoff run signoff/rbn_core.toml` |
-| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | VDD and VSS pass; VDD_SW has no metal at the top | `signoff run signoff/triglav_rbn.toml` |
+| Static IR drop, rbn_core | 1.2% of the supply at the workload | 0.56% on VDD_SW and 0.56% on VSS, from the plan's taps | `signoff run signoff/rbn_core.toml` |
+| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.29% on VDD and 0.28% on VSS; VDD_SW has no metal at the top | `signoff run signoff/triglav_rbn.toml` |
 | DRC, LVS | clean | not finished in the first pass | |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
