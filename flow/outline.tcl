@@ -142,13 +142,12 @@ proc level_taps {level} {
     return [dict create VDD_SW [core_taps VDD_SW 0] VSS [core_taps VSS 0]]
   }
 
-  # The partition's stripes lie inside its macro at the top, so a tap on
-  # them lands on no wire of the top. Its VDD_SW and VSS taps are judged in
-  # the partition's own run, and the top lists only the taps on its own
-  # metal.
+  # The partition's taps land on pieces of the top's own TopMetal1 over its
+  # stripes (join.tcl), so the top lists them with its own.
   return [dict create \
     VDD [concat [list [shell_tap $top_vdd_tm1_offset]] [band_taps]] \
-    VSS [list [shell_tap $top_vss_tm1_offset]]]
+    VSS [concat [list [shell_tap $top_vss_tm1_offset]] [core_taps VSS $core_x]] \
+    VDD_SW [core_taps VDD_SW $core_x]]
 }
 
 proc toml_sources {net taps} {

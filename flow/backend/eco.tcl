@@ -6,12 +6,19 @@ set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 # The flow's repairs ran on estimates. This round reads the routed wires as
-# eco_extract.tcl extracted them, and its margins cover the gap to
-# sign-off's extraction.
-set setup_margin 0.03
+# eco_extract.tcl extracted and scaled them for each corner, and its margins
+# cover the change from the routed database to the final one.
+set setup_margin 0.05
 set hold_margin 0.03
 source $::env(BACKEND_SDC_FILE)
-read_spef $::env(ECO_SPEF)
+
+# Nets that the repair changes are estimated from placement. The resizer's
+# trees from global routes stop on some of the routed nets (RSZ-0074, a
+# driver and a load in one global cell).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+}
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
@@ -26,8 +33,6 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
@@ -70,9 +75,12 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets rerouted: [dict size $touched]"
-# A crowded spot left to the detailed router is cheaper than a failed
-# round.
-global_route -end_incremental -allow_congestion
+
+# Global routing gives every net guides of its present pins, and the router
+# then routes only the nets without wires. A crowded spot left to the
+# detailed router is cheaper than a failed round.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
 
 # ROUTE
 # The nets that were routed again can break antenna rules again, so

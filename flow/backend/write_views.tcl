@@ -20,17 +20,15 @@ read_sdc $::env(OBJECTS_DIR)/final_views_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-source $::env(PLATFORM_DIR)/setRC.tcl
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {[file exists $::env(RESULTS_DIR)/6_final_$corner.spef]} {
-  set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, and the views follow it.
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set spef $::env(OBJECTS_DIR)/6_final_$corner.spef
+exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/6_final.spef > $spef
+if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+  error "No capacitance unit to scale in 6_final.spef"
 }
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  puts "No extracted parasitics, so the view is written from global route estimates"
-  estimate_parasitics -global_routing
-}
+read_spef $spef
 
 set_clock_latency -source 0 [all_clocks]
 set views $::env(RESULTS_DIR)/final
