@@ -20,16 +20,19 @@ set bank_count 12
 set bank_columns 6
 
 # DIE
-# The planned cell area of both levels sets the die until the measured
-# figure replaces it at RTL freeze.
-set cell_area 720000.0
+# The routed cells of both levels at RTL freeze (no fill) and the twelve SRAMs
+# fill 52% of the top's core area. The partition's rows come from a 4:1
+# strip, and the width then gives the top's core that area.
+set cell_area 1011617.0
 set utilization 0.52
-set die_area [expr {($bank_count * $bank_width * $bank_height + $cell_area) / $utilization}]
+set top_core_area [expr {($bank_count * $bank_width * $bank_height + $cell_area) / $utilization}]
 set band_height 40.0
-set core_rows [expr {int((sqrt($die_area / 4.0) - $band_height) / $row_height)}]
+set top_margin_x [snap 4.8 $site_width]
+set top_margin_y $row_height
+set core_rows [expr {int((sqrt($top_core_area / 4.0) - $band_height) / $row_height)}]
 set core_height [snap [expr {$core_rows * $row_height}] $grid]
 set die_height [snap [expr {$core_height + $band_height}] $grid]
-set die_width [snap [expr {$die_area / $die_height}] $site_width]
+set die_width [snap [expr {$top_core_area / ($die_height - 2 * $top_margin_y) + $top_margin_x}] $site_width]
 
 # SHELL AND PARTITION
 set shell_width [snap 280.0 $site_width]
@@ -62,8 +65,6 @@ set bank_halo_y [expr {2 * $row_height}]
 # west pins.
 set core_margin_x 0.0
 set core_margin_y $row_height
-set top_margin_x [snap 4.8 $site_width]
-set top_margin_y $row_height
 
 # POWER STRIPES
 set stripe_tm1_width 10.0
