@@ -177,13 +177,23 @@ scan-flush-bad:
 power-sim:
 	scripts/power_sim.sh $(TOP_NETLIST) $(CORE_NETLIST)
 
-# Run after power-sim.
+# Run after power-sim with the same OUT. Each case changes the clamp gate of
+# m_tvalid and must fail the check that follows its name, and no other.
+power-sim-bad: clean_run = $(or $(OUT),$(SIMCHECKS)/power_sim)
+power-sim-bad: cases = wire:gate stray:gate enable:outputs input:inputs
 power-sim-bad:
-	@mkdir -p $(SIMCHECKS)/cases
-	awk -f tests/cases/clamp_bypass.awk $(SIMCHECKS)/power_sim/triglav_rbn.v > $(SIMCHECKS)/cases/triglav_rbn_noclamp.v
-	! cmp -s $(SIMCHECKS)/power_sim/triglav_rbn.v $(SIMCHECKS)/cases/triglav_rbn_noclamp.v
-	! OUT=$(SIMCHECKS)/power_sim_bad scripts/power_sim.sh $(SIMCHECKS)/cases/triglav_rbn_noclamp.v $(SIMCHECKS)/power_sim/rbn_core.v
-	grep -q '^FAIL clamp outputs' $(SIMCHECKS)/power_sim_bad/power_sim.log
+	@mkdir -p $(clean_run)_bad
+	@status=0; for item in $(cases); do \
+	  mode=$${item%%:*}; check="FAIL clamp $${item#*:}"; run=$(clean_run)_bad/$$mode; \
+	  awk -v mode=$$mode -f tests/cases/clamp_bypass.awk $(clean_run)/triglav_rbn.v > $$run.v \
+	    && ! cmp -s $(clean_run)/triglav_rbn.v $$run.v || { echo "$$mode: no case written"; status=1; continue; }; \
+	  if OUT=$$run scripts/power_sim.sh $$run.v $(clean_run)/rbn_core.v > $$run.log 2>&1; then \
+	    echo "$$mode: the check passed"; status=1; continue; fi; \
+	  cat $$run/clamp_probes.log $$run/power_sim.log 2>/dev/null | grep '^FAIL' > $$run.fails || true; \
+	  if ! grep -q "^$$check" $$run.fails || grep -v "^$$check" $$run.fails; then \
+	    echo "$$mode: expected $$check alone"; status=1; continue; fi; \
+	  echo "$$mode: $$(head -1 $$run.fails)"; \
+	done; exit $$status
 
 # LAYOUT CHECKS
 # Utilization of the whole design, pin sides and clamps, on the final

@@ -53,6 +53,8 @@ Four-state power simulation
 ::
 
     scripts/power_sim.sh TOP_NETLIST CORE_NETLIST
+    make power-sim [TOP_NETLIST=...] [CORE_NETLIST=...] [OUT=...]
+    make power-sim-bad [OUT=...]
 
 The testbench (``tests/netlist/power_sim_tb.sv``) links the core's netlist under ``u_core`` of the top's and runs the clocks at their functional rates. It uses the AHB-Lite master and the board switch model of the top-level testbench (400 ns to switch). VDD_SW is taken as off at the start and again from the fall of ``pwr_sw_req`` until the switch acknowledges a new request. While it is off, all 128 output bits of ``u_core`` are forced to X.
 
@@ -64,32 +66,58 @@ The run goes through these steps and stops at the end of the first that fails:
 #. Tables for ``SPAN`` 2 whose values reach both channel clamps and the view clamp, ``ENABLE``, and eight readings. The first view's 1,536 beats must carry ``tuser`` 0 and ``tlast`` on the last beat only.
 #. ``ENABLE`` cleared, ``BUSY`` seen at 0, ``PWR_ON`` cleared, until the sequencer is ``OFF``. The core's outputs are forced to X again, and two more readings must pass the bypass unchanged.
 
-While the outputs are forced, every clamp input must read X (the force took hold) and every clamp output must read 0 at each edge of ``core_clk`` and ``hclk``. The clamps are read at the ports of ``u_clamps``.
+Icarus cannot compile the reference model's package (it has queues of classes inside classes), so the view is compared in Verilator. The simulation writes the tables, the eight readings and the view as hex files, and ``tests/netlist/power_sim_view.sv`` feeds them to ``rbn_core_model`` and compares the view beat by beat. A run that stops before the first view writes no view, and the script then fails without comparing.
 
-Icarus cannot compile the reference model's package (it has queues of classes inside classes), so the view is compared in Verilator. The simulation writes the tables, the eight readings and the view as hex files, and ``tests/netlist/power_sim_view.sv`` feeds them to ``rbn_core_model`` and compares the view beat by beat.
+While the outputs are forced, each of the 128 clamp gates is read at every edge of ``core_clk`` and ``hclk``. Its A pin must read X, which shows that the force reached the gate through any buffers. Its X pin and the net on that pin must read 0. We read the net as well as the pin to see a second driver on the net.
 
-The bad input ``tests/cases/clamp_bypass.awk`` wires the core's ``m_axis_tvalid`` past its AND gate in the stream clamps.
+The script finds the gates in the top's netlist by the instance names that the RTL gives them and writes the probes into ``clamp_probes.svh`` of the run folder. The groups and their widths are taken from the RTL (``u_stream_iso`` 84, ``u_register_iso`` 35, ``u_scan_iso`` 8 and ``u_ijtag_iso`` 1), so a gate missing from the netlist is reported and never skipped. The names depend on the form of the netlist:
 
-=================================== ================================================================ =========
-Netlists                            Result                                                           Run time
-=================================== ================================================================ =========
-``triglav_rbn`` synthesized,        PASS at every step, 25,033 control output samples and 4,019      183 s
-``rbn_core`` placed                 clamp samples. The view equals the reference model in all
-                                    1,536 beats
-``m_axis_tvalid`` clamp removed     FAIL clamp outputs X from the first sample (11.6 ns), and the    14 s
-                                    run stops after step 2. The bypass beats still matched, so only
-                                    the clamp check sees this fault
-``triglav_rbn`` synthesized,        PASS at every step, 25,033 control output samples and 4,019      271 s
-``rbn_core`` final                  clamp samples. The view equals the reference model in all
-                                    1,536 beats
-``triglav_rbn`` final               does not run: the testbench reads the clamps at the ports of     n/a
-                                    ``u_clamps``, which the flat final netlist no longer has (28
-                                    elaboration errors)
-=================================== ================================================================ =========
+- A netlist with a module ``rbn_clamps`` (the synthesized top) holds bit ``i`` of a group as ``g_bit[i].u_and`` in the module that ``rbn_clamps`` instantiates as ``u_<group>_iso``.
+- Any other netlist (the final top) is taken as flat, and the gate is ``u_clamps/u_<group>_iso/g_bit[i].u_and`` in ``triglav_rbn``.
 
-The power simulation of the final top is open. Its probes must name the clamp gates' pins of the flat netlist before it can replace the synthesized top.
+The script stops with ``FAIL clamp gate`` before the simulation when a gate is missing or found twice, when its X pin is open or tied to a constant, or when the net on X is neither a port of its module nor used anywhere else in it.
 
-The full run takes three to four minutes, over the two minutes that we aimed at. Icarus spends about 14 ms on each ``core_clk`` cycle with 7,000 flops on the clock, even with the core in reset, and the first view alone needs about 9,500 cycles.
+``tests/cases/clamp_bypass.awk`` changes the AND gate of ``m_tvalid`` (bit 1 of ``u_stream_iso``) in either form of netlist. ``make power-sim-bad`` takes the top's netlist and the core's from the folder of the clean run (``OUT``), writes each case into ``OUT_bad`` and passes only when every case makes the script fail with its own ``FAIL`` line and no other.
+
+============ ================================================================== ========================
+Case         Change to the ``m_tvalid`` gate                                    Must fail
+============ ================================================================== ========================
+``wire``     X pin left open, its net driven from the A net                     ``FAIL clamp gate``
+``stray``    X pin moved to a net with no load, its old net driven from A       ``FAIL clamp gate``
+``enable``   B pin (the enable) tied to 1                                       ``FAIL clamp outputs``
+``input``    A pin tied to 0, so the core's ``m_axis_tvalid`` reaches no gate   ``FAIL clamp inputs``
+============ ================================================================== ========================
+
+Runs on the final databases of the first full pass (``runs/first_pass.rst``), with the top from the flow's ``6_final.odb`` or the synthesized ``1_2_yosys.v``, and the core from the sign-off export of its ``6_final.odb`` (``build/signoff/rbn_core/layout/final.v``). The runs are named by their folders under ``build/powersim``::
+
+    make power-sim OUT=build/powersim/final \
+      TOP_NETLIST=build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/6_final.odb \
+      CORE_NETLIST=build/signoff/rbn_core/layout/final.v
+    make power-sim OUT=build/powersim/synth CORE_NETLIST=build/signoff/rbn_core/layout/final.v
+    make power-sim-bad OUT=build/powersim/final
+    make power-sim-bad OUT=build/powersim/synth
+
+======================================= ============================================================== ========
+Run                                     Result                                                         Icarus
+======================================= ============================================================== ========
+``final``, flat top, final core         PASS at every step. 128 gates found flat, 25,033 control        267 s
+                                        output samples and 4,019 clamp samples. The view equals the
+                                        reference model in all 1,536 beats
+``synth``, synthesized top, final core  PASS at every step. 128 gates found under ``u_clamps``, the     259 s
+                                        same sample counts and the same view
+``final_bad``, ``wire`` and ``stray``   FAIL clamp gate ``u_clamps/u_stream_iso/g_bit[1].u_and``:      not run
+                                        "output unconnected" and "output net clamp_stray has no load"
+``final_bad``, ``enable``               FAIL clamp outputs X on bit 1, pin and net alike, from the     17 s
+                                        first sample (11.6 ns). All 2,005 clamp samples fail and the
+                                        run stops after step 2, whose bypass beats still match
+``final_bad``, ``input``                FAIL clamp inputs, bit 1 reads 0 from the first sample, and    16 s
+                                        the run stops after step 2
+``synth_bad``, all four cases           the same lines as ``final_bad``                                15 s
+======================================= ============================================================== ========
+
+The four cases took 36 s together on the final top and 30 s on the synthesized top. Only the clamp check sees the ``enable`` case, since the bypass and the control outputs stay correct while the gate is open.
+
+The full run takes four to four and a half minutes, over the two minutes that we aimed at. Icarus spends about 14 ms on each ``core_clk`` cycle with 7,000 flops on the clock, even with the core in reset, and the first view alone needs about 9,500 cycles.
 
 What it leaves out:
 
@@ -97,7 +125,8 @@ What it leaves out:
 - Only the outputs of the switched domain are modelled. Its inputs, leakage and any level shifting are not.
 - A power loss (``pwr_sw_ack`` falling while ``ON``), ``hresetn`` or ``core_rst_n`` during the run, and any 1687 access. The 1687 inputs stay idle. These cases are run by the top-level testbench on RTL.
 - One table set and one view, at ``SPAN`` 2 and with one lane.
-- The clamp check reads ``u_clamps`` by name. A netlist in which ``rbn_clamps`` is flattened needs those names changed.
+- The gates are found by name. A flow step that renames a clamp gate or builds it from other cells makes the script fail until the rule above is changed.
+- The clamp net is read as one net, not at each load. A load moved from the clamp net onto the core's own net is left to the ``clamps`` rule of the layout checks.
 - Timing, as in the scan flush.
 
 Layout checks

@@ -215,28 +215,30 @@ module power_sim_tb;
   end
 
   // CLAMPS
-  // Every clamp output is read at each edge of the core and fabric clocks
-  // while the supply is off.
-  wire [127:0] clamped = {dut.u_clamps.s_tready, dut.u_clamps.m_tvalid, dut.u_clamps.m_tdata,
-                          dut.u_clamps.m_tuser, dut.u_clamps.m_tlast, dut.u_clamps.rebin,
-                          dut.u_clamps.ready, dut.u_clamps.ack, dut.u_clamps.rdata,
-                          dut.u_clamps.busy, dut.u_clamps.scan_out, dut.u_clamps.ijtag_so};
-  wire [127:0] clamp_inputs = {dut.u_clamps.core_s_tready, dut.u_clamps.core_m_tvalid,
-                               dut.u_clamps.core_m_tdata, dut.u_clamps.core_m_tuser,
-                               dut.u_clamps.core_m_tlast, dut.u_clamps.core_rebin,
-                               dut.u_clamps.core_ready, dut.u_clamps.core_ack,
-                               dut.u_clamps.core_rdata, dut.u_clamps.core_busy,
-                               dut.u_clamps.core_scan_out, dut.u_clamps.core_ijtag_so};
+  // The script writes the probes of the clamp gates for the netlist given.
+  // Each gate is read at its A and X pins and on the net that X drives, where
+  // a second driver would show.
+  `include "clamp_probes.svh"
+
   bit watch_clamps = 1'b0;
   longint clamp_samples = 0;
+
+  function automatic string first_gate(input logic [CLAMP_GATES-1:0] value, input logic expected);
+    for (int k = 0; k < CLAMP_GATES; k++)
+      if (value[k] !== expected)
+        return clamp_gates[k];
+    return "none";
+  endfunction
 
   always @(posedge core_clk or posedge hclk) begin
     if (watch_clamps && forced) begin
       clamp_samples++;
-      if (clamp_inputs !== {128{1'bx}})
-        fail($sformatf("clamp inputs %h with the supply off, expected all X", clamp_inputs));
-      if (clamped !== 128'd0)
-        fail($sformatf("clamp outputs %h with the supply off", clamped));
+      if (clamp_inputs !== {CLAMP_GATES{1'bx}})
+        fail($sformatf("clamp inputs %h with the supply off, expected all X, first at %s", clamp_inputs,
+                       first_gate(clamp_inputs, 1'bx)));
+      if (clamp_outputs !== '0 || clamp_nets !== '0)
+        fail($sformatf("clamp outputs %h on the pins and %h on the nets with the supply off, first at %s",
+                       clamp_outputs, clamp_nets, first_gate(clamp_outputs | clamp_nets, 1'b0)));
     end
   end
 
