@@ -11,14 +11,12 @@ set block [ord::get_db_block]
 set setup_margin 0.05
 set hold_margin 0.03
 source $::env(BACKEND_SDC_FILE)
-
-# Nets that the repair changes are estimated from placement. The resizer's
-# trees from global routes stop on some of the routed nets (RSZ-0074, a
-# driver and a load in one global cell).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+  }
 }
+read_extracted
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
@@ -33,7 +31,17 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Setup is repaired by sizing alone, since the resizer's buffering builds
+# trees from global routes and stops on some routed nets (RSZ-0074, a driver
+# and a load in one global cell). New hold buffers' nets are estimated from
+# placement. The estimate covers every net, so the extracted parasitics are
+# read again over it.
+estimate_parasitics -placement
+read_extracted
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # Cells that repair left alone are locked while the new ones are legalized,
@@ -75,12 +83,9 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets rerouted: [dict size $touched]"
-
-# Global routing gives every net guides of its present pins, and the router
-# then routes only the nets without wires. A crowded spot left to the
-# detailed router is cheaper than a failed round.
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
+# A crowded spot left to the detailed router is cheaper than a failed
+# round.
+global_route -end_incremental -allow_congestion
 
 # ROUTE
 # The nets that were routed again can break antenna rules again, so
