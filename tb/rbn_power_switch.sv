@@ -20,7 +20,11 @@ module rbn_power_switch (
       failures++;
       $display("BENCH FAIL pwr_sw_req rose while pwr_sw_ack was high (at %0.1f ns)", $realtime);
     end
-    rises++;
+
+    // Only judged rises are counted, because a request flop that starts at 1
+    // can give a rise at time zero, before hresetn.
+    if (judge)
+      rises++;
   end
 
   // SWITCH ON

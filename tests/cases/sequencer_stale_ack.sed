@@ -1,0 +1,1 @@
+s/if (power_on & !ack_synced) begin/if (power_on) begin/
