@@ -86,6 +86,14 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 set_output_delay {*}$outside -max [expr {$shift ? 22.0 : 5.0}] $m_axis_out
 set_output_delay {*}$outside -min 0.0 $m_axis_out
 
+if {$mode eq "flow"} {
+    # Timed flat, the stream ports count from the mean clock arrival of the
+    # partition's registers as well, which is up to 0.3 ns ahead of the
+    # shell's. The flow repairs hold on the stream inputs against a minimum
+    # delay lower by that much and a margin.
+    set_input_delay {*}$outside -min -0.35 [concat $s_axis_in [get_ports m_axis_tready]]
+}
+
 # AHB-LITE
 set outside [at_mean_arrival hclk]
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
