@@ -34,15 +34,22 @@ route-core: grt-core
 	$(call stage,rbn_core,route,grt,$(CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The last repair runs on extracted parasitics of the routed database, as an
-# ECO that routes only the nets it touched. Its result is extracted again for
-# the log.
+# ECO that routes only the nets it touched. The reroute moves slack by a few
+# tenths of a nanosecond, so a second round starts from the first one's
+# result, and stops early when there is nothing to repair. The result is
+# extracted again for the log.
 eco_extract = run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_extract.tcl
+eco_spef = $(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/$(2).spef
 eco_round = $(eco_extract) RUN_LOG_NAME_STEM=5_4_extract ECO_ODB=5_3_fillcell.odb \
-    ECO_SPEF=$(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/5_3_fillcell.spef && \
+    ECO_SPEF=$(call eco_spef,$(1),5_3_fillcell) && \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-    ECO_SPEF=$(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/5_3_fillcell.spef && \
-  $(call orfs,$(1)) $(eco_extract) RUN_LOG_NAME_STEM=5_4_check ECO_ODB=5_route.odb \
-    ECO_SPEF=$(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/5_route.spef
+    ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(call eco_spef,$(1),5_3_fillcell) && \
+  $(call orfs,$(1)) $(eco_extract) RUN_LOG_NAME_STEM=5_5_extract ECO_ODB=5_route.odb \
+    ECO_SPEF=$(call eco_spef,$(1),5_4_eco) && \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+    ECO_INPUT=5_route.odb ECO_SPEF=$(call eco_spef,$(1),5_4_eco) && \
+  $(call orfs,$(1)) $(eco_extract) RUN_LOG_NAME_STEM=5_5_check ECO_ODB=5_route.odb \
+    ECO_SPEF=$(call eco_spef,$(1),5_route)
 
 eco-core: route-core
 	$(call stage,rbn_core,eco,route,$(CORE) $(call eco_round,rbn_core),\

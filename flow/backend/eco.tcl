@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -42,7 +42,21 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_extracted
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+
+# Hold repair legalizes the whole block after inserting its buffers, and the
+# cells that it moved took a thousand nets into the reroute. Every placed cell
+# is locked while it runs.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
 
 # Cells that repair left alone are locked while the new ones are legalized,
 # so that only new and resized cells move.
