@@ -151,6 +151,22 @@ model:
 	  tb/rbn_model_pkg.sv tb/rbn_model_sched.sv --top-module rbn_model_sched
 	build/model/obj/Vrbn_model_sched | tee build/model/sched.log
 
+# A sequencer that raises pwr_sw_req while the stale acknowledge is still
+# high (review finding R5) must fail the switch model's check in the RTL
+# bench.
+BENCH_BAD = build/bench_bad
+BENCH_BAD_SED ?= tests/cases/sequencer_stale_ack.sed
+.PHONY: bench-bad
+
+bench-bad:
+	rm -rf $(BENCH_BAD)/rtl
+	mkdir -p $(BENCH_BAD)
+	cp -r rtl $(BENCH_BAD)/rtl
+	sed -i -f $(BENCH_BAD_SED) $(BENCH_BAD)/rtl/rbn_power_seq.sv
+	! cmp -s rtl/rbn_power_seq.sv $(BENCH_BAD)/rtl/rbn_power_seq.sv
+	scripts/bench_bad.sh $(BENCH_BAD)/rtl $(BENCH_BAD)/run reset_fabric; test $$? = 1
+	grep -q '^BENCH FAIL pwr_sw_req rose while pwr_sw_ack was high' $(BENCH_BAD)/run/reset_fabric.log
+
 # OWN NETLIST CHECKS
 CORE_NETLIST ?= $(call results,rbn_core)/3_place.odb
 CORE_CHAINS ?= $(call reports,rbn_core)/scan_chains.rpt

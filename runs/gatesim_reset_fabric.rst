@@ -74,4 +74,4 @@ Not run
 
 - The whole sign-off run at either level. The lock, bench, coverage and mutant checks were not run after the change.
 - Our own builds on the final netlists. Sign-off's gate-level runs cover them.
-- The R5 fault was run on the RTL only. It is not yet kept in ``tests/cases/`` with a make target that expects the failure.
+- The R5 fault was run on the RTL only. It is kept as ``tests/cases/sequencer_stale_ack.sed``, and ``make bench-bad`` (a step of ``make test``) builds the RTL bench with it and expects the first of the failure lines above.

@@ -27,6 +27,7 @@ step() {
 step lock signoff lock
 step bench_top signoff run signoff/triglav_rbn.toml --only lock,design,bench -j 6 --out build/test/bench_top
 step bench_core signoff run signoff/rbn_core.toml --only lock,design,bench -j 6 --out build/test/bench_core
+step bench_bad_input make bench-bad
 
 # The coverage and mutant checks run beside the flow, six threads against its eight.
 (

@@ -10,7 +10,7 @@ The flying-focal-spot rebinner of a CT acquisition processor. It takes the readi
 
     make test
 
-It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took 18 minutes on this machine (15 cores).
+It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took 18 minutes on this machine (15 cores).
 
 Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), and the own checks `make scan-flush`, `make power-sim`, `make check-layout` and `make flat-timing`, each with a `-bad` target that must fail.
 
