@@ -56,7 +56,6 @@ Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 - The partition's bank read path to the lane misses setup by 0.725 ns at slow with sign-off's maximum RC. The ECO round took its 0.03 ns margin on the flow's own extraction. The next round must read sign-off's SPEF of each corner.
 - The partition's ECO round routed 16 nets again without antenna repair. The round now repeats antenna repair and routing, but has not been run again on the partition, so `make signoff` will give a partition that differs from the one measured.
 - DRC and LVS did not finish in the first pass. The partition's deck still ran the kit's extra rules after 80 minutes, so they are now left out at that level as at a release (`[decks]` in `signoff/rbn_core.toml`). The top's LVS needs the partition's decks to pass first. A first top run found a VDD to VSS short where the VDD band crosses the shell, now removed (`runs/first_pass.rst`).
-- The top has no VDD_SW pins. The partition's grid and drop pass in its own run from the four south-edge taps, and the top must still bring VDD_SW out over the partition's stripes.
 - Flat timing (`runs/flat_timing.rst`) times the port budgets from a reference pin inside the partition, and shows hold misses of 0.230 ns at fast on the shell's stream input registers that the top's own run does not.
 - The SRAM's Liberty gives `A_DOUT` a `max_capacitance` of 6.4e-14 in a file whose unit is the picofarad. The flow reads run-time copies with 0.064. Sign-off lists the pins under `[[timing.macro_pin]]`.
 - Mutants that survive the bench (both bars are met, but each still needs a better test): in the BIST engines the march element decode, the wait counter and the start and refusal conditions of one bank (no bench run can inject a memory fault, so a march that skips work still passes); `ahb_hrdata` outside a read data phase; the core registers' read data while no access is pending; the core clock enable's synchronizer; a stage of the lane's return information; the packer's view count above bit 10; the stream select's offer term; the writer's error pulse reset and the input register's skid word; and one tap-column select that changes nothing observable.
