@@ -29,4 +29,10 @@ export POST_PDN_TCL = $(LEVEL_DIR)/join.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# Sign-off times the slow corner with the extracted capacitance scaled by
+# 1.12, and one stream driver then came to 305 fF against Liberty's 300. The
+# repairs keep 15% clear of the capacitance and slew limits.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export SCAN_CHAINS = 2
