@@ -87,11 +87,11 @@ set_output_delay {*}$outside -max [expr {$shift ? 22.0 : 5.0}] $m_axis_out
 set_output_delay {*}$outside -min 0.0 $m_axis_out
 
 if {$mode eq "flow"} {
-    # Timed flat, the stream ports count from the mean clock arrival of the
-    # partition's registers as well, which is up to 0.3 ns ahead of the
-    # shell's. The flow repairs hold on the stream inputs against a minimum
-    # delay lower by that much and a margin.
-    set_input_delay {*}$outside -min -0.35 [concat $s_axis_in [get_ports m_axis_tready]]
+    # Timed flat, the ports count from the mean clock arrival of the
+    # partition's registers as well, which is up to 0.43 ns ahead of the
+    # shell's. The flow repairs hold on the inputs against a minimum delay
+    # lower by that much and a margin.
+    set_input_delay {*}$outside -min -0.5 [concat $s_axis_in [get_ports m_axis_tready]]
 }
 
 # AHB-LITE
@@ -109,7 +109,10 @@ set outside [at_mean_arrival tck]
 set ijtag_in [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
 
 set_input_delay {*}$outside -max 22.0 $ijtag_in
-set_input_delay {*}$outside -min 0.0 $ijtag_in
+
+# The flow's minimum is lower, as on the streams, since 326 of the 335 tck
+# registers lie in the partition.
+set_input_delay {*}$outside -min [expr {$mode eq "flow" ? -0.5 : 0.0}] $ijtag_in
 set_output_delay {*}$outside -max 22.0 [get_ports ijtag_so]
 set_output_delay {*}$outside -min 0.0 [get_ports ijtag_so]
 
@@ -122,7 +125,7 @@ if {$shift || $mode eq "flow"} {
     foreach clock {core_clk hclk tck} {
         set outside [at_mean_arrival $clock]
         set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_in*]
-        set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_in*]
+        set_input_delay {*}$outside -min [expr {$mode eq "flow" ? -0.5 : 0.0}] -add_delay [get_ports scan_in*]
         set_output_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_out*]
         set_output_delay {*}$outside -min 0.0 -add_delay [get_ports scan_out*]
     }
