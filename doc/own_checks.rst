@@ -147,7 +147,7 @@ Check           Databases                Rule
 ``clamps``      top                      Every output pin of ``u_core`` drives only clamp gates (``sg13g2_and2_*`` under ``u_clamps/u_*_iso``), through buffers (``sg13g2_buf_*``, ``sg13g2_dlygate4sd*``) at most, with antenna diodes allowed on the way. Each gate takes exactly one core output. The other input of every gate of a group traces back, through buffers, to one driver, whose logic cone reaches exactly the group's clamp flop and ``test_mode``.
 =============== ======================== ==================================================================
 
-The requirements state the utilization target without a tolerance, so we hold the figure to the whole percent in which the target is given. The plan sizes the die by the same ratio over the die area, which is 0.6% larger than the top's core area. The clamp groups and their enables follow the specification's section on clamps:
+The requirements state the utilization target without a tolerance, so we hold the figure to the whole percent in which the target is given. The freeze outline (``flow/outline.tcl``) sizes the top's core area, not the die, by that ratio. The clamp groups and their enables follow the specification's section on clamps:
 
 ============================================ =========================== =========================================
 Gates                                        Enable                      Cone of the enable
@@ -194,6 +194,16 @@ Check               Result
 =================== ========================================================================================================
 
 The utilization miss comes from the trial outline. Its die was derived from the planned 720,000 um2 of cells, and the routed levels hold 1,011,617 um2. The outline is fixed from this measured area at RTL freeze (README).
+
+Results on the final databases of the build in the freeze outline (``runs/freeze_pass.rst``):
+
+=================== ========================================================================================================
+Check               Result
+=================== ========================================================================================================
+``utilization``     PASS, 52.13%. Top cells 94,190.9 um2 (5,656), ``rbn_core`` cells 925,997.2 um2 (47,224), SRAMs 5,899,603.4 um2, over a core area of 13,274,596.7 um2 (7,331.52 x 1,810.62 um).
+``pin_sides``       PASS, 0 of 561 pins off their edge.
+``clamps``          PASS, 128 core outputs to 128 clamp gates through 24 buffers, with 132 antenna diodes on the way.
+=================== ========================================================================================================
 
 What it leaves out:
 

@@ -3,16 +3,18 @@ Runs
 
 Each row is one flow run that decided something. Slack is the worst at the slow corner with scan flops, OCV derates and clock uncertainty, before clock tree synthesis (ideal clocks) unless the stage says otherwise. Hold is the worse of the slow and fast corners, and is not reported before the tree is built. Overflow is the global router's estimate at placement. DRC is counted only after detailed routing. Area is the standard-cell area of the level (macros and the partition aside).
 
-======================= ============ ============ ========== ========== ======= ========== =========== ===============================
-Run                     Level        Stage        WNS (ns)   TNS (ns)   Hold    Overflow   DRC         Cell area (um2)
-======================= ============ ============ ========== ========== ======= ========== =========== ===============================
-place_trial             rbn_core     placement    -0.216     -0.993     n/a     0          n/a         782,493
-place_trial             triglav_rbn  placement    +2.216     0.000      n/a     0          n/a         70,328
-backend_core_trial      rbn_core     clock tree   +0.04      0.000      +0.05   n/a        n/a         n/a
-backend_core_trial      rbn_core     global route +0.17      0.000      -0.003  0          n/a         n/a
-first_pass              rbn_core     sign-off     -0.725     -4.302     -0.029  0          not finished 926,346
-first_pass              triglav_rbn  sign-off     +1.859     0.000      +0.040  0          not finished 85,271
-======================= ============ ============ ========== ========== ======= ========== =========== ===============================
+================== =========== ============ ======== ======== ====== ======== ============ ===============
+Run                Level       Stage        WNS (ns) TNS (ns) Hold   Overflow DRC          Cell area (um2)
+================== =========== ============ ======== ======== ====== ======== ============ ===============
+place_trial        rbn_core    placement    -0.216   -0.993   n/a    0        n/a          782,493
+place_trial        triglav_rbn placement    +2.216   0.000    n/a    0        n/a          70,328
+backend_core_trial rbn_core    clock tree   +0.04    0.000    +0.05  n/a      n/a          n/a
+backend_core_trial rbn_core    global route +0.17    0.000    -0.003 0        n/a          n/a
+first_pass         rbn_core    sign-off     -0.725   -4.302   -0.029 0        not finished 926,346
+first_pass         triglav_rbn sign-off     +1.859   0.000    +0.040 0        not finished 85,271
+freeze_pass        rbn_core    sign-off     +0.050   0.000    +0.030 0        20,731       925,997
+freeze_pass        triglav_rbn sign-off     +0.496   0.000    +0.023 0        unfinished   94,191
+================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
 
@@ -23,3 +25,5 @@ Records:
 - ``backend_core_trial.rst``: the first clock tree and global route of ``rbn_core``.
 - ``first_pass.rst``: both levels to GDS and the whole sign-off run at each level.
 - ``flat_timing.rst``: flat timing of both final netlists in sta.
+- ``gatesim_reset_fabric.rst``: the gate-level ``reset_fabric`` failures and the switch model's count of requests.
+- ``freeze_pass.rst``: both levels in the freeze outline, the ECO round on sign-off's capacitance, and the grid faults of the partition.

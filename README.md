@@ -22,13 +22,13 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-The design is not signed off. Both levels have been taken once to GDS in the trial outline and the sign-off command has been run whole at each level (`runs/first_pass.rst`). Its misses stand in `signoff/pending`, with those of our own checks.
+The design is not signed off. Both levels were built again from the frozen RTL in the freeze outline with `make signoff-build` (`runs/freeze_pass.rst`). Setup and hold are met in every mode and corner at both levels, and so are the layout, function and logic checks of the sign-off command, but the partition's GDS breaks the kit's TopVia1 and Metal5 rules all along its grid. The misses stand in `signoff/pending`, with those of our own checks.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
-The outline for the frozen RTL comes from the routed cell area of the first pass: 85,271 um2 in the shell and 926,346 um2 in the partition without fill, with 5,899,603 um2 of SRAMs, 6,911,220 um2 in all. At 52% this needs 13,290,808 um2 of top-level core. With 482 rows (1,821.96 um) and the trial's margins the core is 7,295.04 x 1,821.96 um and the die 7,299.84 x 1,831.72 um (13.37 mm2, 3.99 to 1). It is not yet in `flow/outline.tcl`, which still holds the trial outline (die 7,141.44 x 1,782.58 um).
+The outline comes from the routed cell area of the first pass (`runs/first_pass.rst`): 85,271 um2 in the shell and 926,346 um2 in the partition without fill, with 5,899,603 um2 of SRAMs, 6,911,220 um2 in all. At 52% this needs 13,290,808 um2 of top-level core. `flow/outline.tcl` takes 471 partition rows from a 4:1 strip and the width that gives the top's core that area. The die is 7,336.32 x 1,820.38 um (13.355 mm2) and `rbn_core` 7,046.40 x 1,780.38 um.
 
-Figures below come from the first full pass on commit `cca9794` and its successors (RTL of `72a23d9`), unless the run says otherwise.
+Figures below come from the freeze-outline build of commit `4199cb7` (RTL of `72a23d9`), unless the run says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -36,27 +36,28 @@ Figures below come from the first full pass on commit `cca9794` and its successo
 | Samples per lane and cycle | at least 0.75 | 0.9814 (`LANES` = 1) | bench `+test=workload` |
 | Bypass latency | at most 4 cycles | 3 cycles | bench `+test=bypass` |
 | Input stall at the sustained rate | none | 0 cycles | bench `+test=sustained` |
-| Cells, both levels | about 32,000 | 36,788 synthesized, 52,302 routed without fill (47,204 + 5,098) | `make synth`, `make check-layout` |
-| Setup at slow, rbn_core | 0 ns | -0.725 ns func_on (13 endpoints), -0.398 ns scan_shift | `signoff run signoff/rbn_core.toml` |
-| Hold, rbn_core | 0 ns | -0.029 ns at fast (4 endpoints), -0.001 ns at slow | `signoff run signoff/rbn_core.toml` |
-| Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items) | `signoff run signoff/triglav_rbn.toml` |
-| Flat timing, both levels | 0 ns | setup -0.725 ns at slow, hold -0.230 ns at fast | `make flat-timing` |
-| Utilization | 52% | 54.63% in the trial outline | `make check-layout` |
+| Cells, both levels | about 32,000 | 36,788 synthesized, 52,880 routed without fill (47,224 + 5,656) | `make synth`, `make check-layout` |
+| Setup at slow, rbn_core | 0 ns | +0.050 ns in func_on, scan_shift and mbist (57 of 57 slack items) | `signoff run signoff/rbn_core.toml` |
+| Hold, rbn_core | 0 ns | +0.030 ns at fast, +0.067 ns at slow | `signoff run signoff/rbn_core.toml` |
+| Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.496 ns at slow, hold +0.023 ns at fast | `signoff run signoff/triglav_rbn.toml` |
+| Flat timing, both levels | 0 ns | met in every mode: setup +0.050 ns at slow, hold +0.030 ns at fast | `make flat-timing` |
+| Utilization | 52% | 52.13% in the freeze outline | `make check-layout` |
 | Pin sides and clamps | plan | 0 of 561 pins off their edge, 128 of 128 outputs clamped | `make check-layout` |
 | Mutants caught, triglav_rbn | 85% all, 70% control | 27 of 30, 15 of 20 | `signoff run --only mutants` |
 | Mutants caught, rbn_core | 85% all, 70% control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches (99.1% and 98.3% before the 5 exclusions) | `signoff run --only coverage` |
-| Static IR drop, rbn_core | 1.2% of the supply at the workload | 0.56% on VDD_SW and 0.56% on VSS, from the plan's taps | `signoff run signoff/rbn_core.toml` |
-| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.29% on VDD and 0.28% on VSS; VDD_SW has no metal at the top | `signoff run signoff/triglav_rbn.toml` |
-| DRC, LVS | clean | not finished in the first pass | |
+| Static IR drop, rbn_core | 1.2% of the supply at the workload | not measured on this build; 0.56% on VDD_SW and on VSS in the first pass | `signoff run signoff/rbn_core.toml` |
+| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.28% on VDD and 0.25% on VSS; 0 on VDD_SW, whose top metal is only the tap landings | `signoff run signoff/triglav_rbn.toml` |
+| DRC, rbn_core | clean | 20,731 markers in the grid: TV1.b 13,780, TV1.a 6,171, M5.b 780; front end and wells clean | `signoff run --only drc` |
+| LVS, rbn_core | clean | not finished on this build; the grid's short must fail it | `signoff run --only lvs` |
+| DRC and LVS, triglav_rbn | clean | DRC not finished on this build (out of memory); LVS waits for the partition's decks | `signoff run --only decks` |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
-- The partition's bank read path to the lane misses setup by 0.725 ns at slow with sign-off's maximum RC. The ECO round took its 0.03 ns margin on the flow's own extraction. The next round must read sign-off's SPEF of each corner.
-- The partition's ECO round routed 16 nets again without antenna repair. The round now repeats antenna repair and routing, but has not been run again on the partition, so `make signoff` will give a partition that differs from the one measured.
-- DRC and LVS did not finish in the first pass. The partition's deck still ran the kit's extra rules after 80 minutes, so they are now left out at that level as at a release (`[decks]` in `signoff/rbn_core.toml`). The top's LVS needs the partition's decks to pass first. A first top run found a VDD to VSS short where the VDD band crosses the shell, now removed (`runs/first_pass.rst`).
-- Flat timing (`runs/flat_timing.rst`) times the port budgets from a reference pin inside the partition, and shows hold misses of 0.230 ns at fast on the shell's stream input registers that the top's own run does not.
+- The partition's grid breaks the kit's TopVia1 and Metal5 rules in 20,731 places and shorts VDD_SW to VSS once on Metal5, where the rails' via stacks to TopMetal1 meet the Metal5 stripes' TopVia1 arrays (`runs/freeze_pass.rst`). `flow/rbn_core/pdn.tcl` must keep the two apart, and the partition must be built again from its floorplan.
+- Neither level has a whole sign-off run on this build. The partition's run was stopped by the out-of-memory killer while the top's decks ran beside it, and its remaining checks were run with `--only`. So `levels` and `record` have not been judged, and `runs/signoff.csv` does not exist yet. Decks of the top, with the kit's extra rules, need up to 16 GB a process, and should run alone.
+- Flat timing passes only because the top's flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns. Flat, the port delays count from the partition's mean clock arrival, up to 0.43 ns ahead of the shell's, which the top's own run cannot see.
 - The SRAM's Liberty gives `A_DOUT` a `max_capacitance` of 6.4e-14 in a file whose unit is the picofarad. The flow reads run-time copies with 0.064. Sign-off lists the pins under `[[timing.macro_pin]]`.
 - Mutants that survive the bench (both bars are met, but each still needs a better test): in the BIST engines the march element decode, the wait counter and the start and refusal conditions of one bank (no bench run can inject a memory fault, so a march that skips work still passes); `ahb_hrdata` outside a read data phase; the core registers' read data while no access is pending; the core clock enable's synchronizer; a stage of the lane's return information; the packer's view count above bit 10; the stream select's offer term; the writer's error pulse reset and the input register's skid word; and one tap-column select that changes nothing observable.
 - `rbn_iso_and` clamps are described in the UPF, but OpenROAD's `read_upf` rejects the supply commands and per-element isolation, so the UPF is not read by the flow.
