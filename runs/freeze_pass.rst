@@ -53,7 +53,7 @@ The top had no VDD_SW metal, so sign-off could neither feed nor judge VDD_SW at 
 Sign-off
 --------
 
-The whole run of ``rbn_core`` (``signoff run signoff/rbn_core.toml -j 8 --record``) was stopped by the kernel's out-of-memory killer after 47 minutes, while the top's decks ran beside it with four processes of 8 to 16 GB. By then it had passed lock, design, size, structure, bench, equivalence, coverage, antenna, gate-level simulation, placement, grid, mutants, macros, crossings, the RTL comparison and power, and its DRC processes went on to write their reports. Timing, routing, LVS and drop were then run again with ``--only`` into folders of their own, and the top was run with ``--only logic,layout,timing,decks`` and ``--only function``. Neither level has a whole run on this build, so ``levels``, ``goals`` and ``record`` were not judged, and ``runs/signoff.csv`` was not written.
+The whole run of ``rbn_core`` (``signoff run signoff/rbn_core.toml -j 8 --record``) was stopped by the kernel's out-of-memory killer after 47 minutes, while the top's decks ran beside it with four processes of 8 to 16 GB. By then it had passed lock, design, size, structure, bench, equivalence, coverage, antenna, gate-level simulation, placement, grid, mutants, macros, crossings, the RTL comparison and power, and its DRC processes went on to write their reports. Timing, routing, LVS and drop were then run again with ``--only`` into folders of their own (``build/signoff_final/``), and the top was run with ``--only logic,layout,timing,decks`` and ``--only function``. Neither level has a whole run on this build, so ``levels``, ``goals`` and ``record`` were not judged, and ``runs/signoff.csv`` was not written.
 
 Setup is the worst at slow, hold at fast and slow, from the runs with ``--only timing`` (``rbn_core``) and ``--only logic,layout,timing,decks`` (``triglav_rbn``). The typical corner is met too.
 
@@ -84,9 +84,9 @@ routing                         5 of 6: one VDD_SW to VSS short              6 o
 timing groups                   pass (slack 57 of 57)                        pass (slack 78 of 78, electrical 37 of 37)
 power                           76.7 mW, typical, workload (sum of           6.5 mW in the shell
                                 ``power/instances.tsv``)
-drop                            not finished                                  VDD 0.28%, VSS 0.25%, VDD_SW 0 (limit 0.4%)
+drop                            VDD_SW 0.54%, VSS 0.59% (limit 1.2%)         VDD 0.28%, VSS 0.25%, VDD_SW 0 (limit 0.4%)
 drc                             20,731 markers (grid, below)                 not finished
-lvs                             not finished                                 not finished
+lvs                             9 of 10: the grid's VDD_SW to VSS short      not finished
 =============================== ============================================ ============================================
 
 Grid faults in the partition

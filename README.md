@@ -10,7 +10,7 @@ The flying-focal-spot rebinner of a CT acquisition processor. It takes the readi
 
     make test
 
-It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took 18 minutes on this machine (15 cores).
+It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took about 21 minutes on this machine (15 cores).
 
 Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), and the own checks `make scan-flush`, `make power-sim`, `make check-layout` and `make flat-timing`, each with a `-bad` target that must fail.
 
@@ -47,10 +47,10 @@ Figures below come from the freeze-outline build of commit `4199cb7` (RTL of `72
 | Mutants caught, rbn_core | 85% all, 70% control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches (99.1% and 98.3% before the 5 exclusions) | `signoff run --only coverage` |
-| Static IR drop, rbn_core | 1.2% of the supply at the workload | not measured on this build; 0.56% on VDD_SW and on VSS in the first pass | `signoff run signoff/rbn_core.toml` |
+| Static IR drop, rbn_core | 1.2% of the supply at the workload | 0.54% on VDD_SW and 0.59% on VSS, from the plan's taps | `signoff run signoff/rbn_core.toml` |
 | Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.28% on VDD and 0.25% on VSS; 0 on VDD_SW, whose top metal is only the tap landings | `signoff run signoff/triglav_rbn.toml` |
 | DRC, rbn_core | clean | 20,731 markers in the grid: TV1.b 13,780, TV1.a 6,171, M5.b 780; front end and wells clean | `signoff run --only drc` |
-| LVS, rbn_core | clean | not finished on this build; the grid's short must fail it | `signoff run --only lvs` |
+| LVS, rbn_core | clean | one short, VDD_SW with VSS (the grid's); opens, ports and devices clean over 1,585,597 instances | `signoff run --only lvs` |
 | DRC and LVS, triglav_rbn | clean | DRC not finished on this build (out of memory); LVS waits for the partition's decks | `signoff run --only decks` |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
