@@ -107,6 +107,8 @@ From the database (``6_final.odb``) at the VDD_SW stripe of x = 3,515 um:
 
 The grid must keep the rail stacks and the Metal5 stripes apart, either with Metal5 stripes narrower than a row placed between two rails, or with no rail stack under a Metal5 stripe, and the partition must then be built again from its floorplan. The first pass had the same grid, but its decks never finished, so the fault was not seen there.
 
+A first probe of the fix ran ``pdngen`` on this build's floorplan (``2_3_floorplan_tapcell.odb``) with the Metal5 stripes 2.0 um wide at a pitch of 30.24 um (eight rows), centred between two rails, and counted TopVia1 arrays whose outlines overlap: 5,090 with the present grid and none with the probe. The gap from a stack's Metal5 landing to the stripe is then 0.26 um (Metal5 space 0.21 um). The probe was not streamed or run through the deck, and the narrower stripes will raise the partition's drop (0.54% on VDD_SW now, limit 1.2%).
+
 Flat timing
 -----------
 
