@@ -22,7 +22,7 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-The design is not signed off. Both levels were built again from the frozen RTL in the freeze outline with `make signoff-build` (`runs/freeze_pass.rst`). Setup and hold are met in every mode and corner at both levels, and so are the layout, function and logic checks of the sign-off command, but the partition's GDS breaks the kit's TopVia1 and Metal5 rules all along its grid. The misses stand in `signoff/pending`, with those of our own checks.
+The design is not signed off. Both levels were built again from the frozen RTL in the freeze outline with `make signoff-build` (`runs/freeze_pass.rst`). Setup and hold are met in every mode and corner at both levels and flat, and so are the function and logic checks of the sign-off command and its layout checks at the top. The partition's grid breaks the kit's TopVia1 and Metal5 rules all along its length and shorts VDD_SW to VSS once, so its routing, DRC and LVS checks fail. The misses stand in `signoff/pending`, with those of our own checks.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
