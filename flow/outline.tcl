@@ -70,8 +70,14 @@ set core_margin_y $row_height
 set stripe_tm1_width 10.0
 set stripe_tm1_pitch 60.0
 set stripe_tm1_spacing [expr {$stripe_tm1_pitch / 2.0 - $stripe_tm1_width}]
-set stripe_m5_width 4.0
-set stripe_m5_pitch 30.0
+# Metal5 stripes lie between two rails, clear of the rails' via stacks to
+# TopMetal1: a stack's Metal5 landing reaches 0.63 um from the rail's centre,
+# so a stripe centred on a row is at most 2.04 um wide for the kit's 0.24 um
+# spacing of wide Metal5. One stripe of each net every eight rows.
+set stripe_m5_width 2.0
+set stripe_m5_pitch [expr {8 * $row_height}]
+set stripe_m5_offset [expr {$row_height / 2.0}]
+set stripe_m5_spacing [expr {$stripe_m5_pitch / 2.0 - $stripe_m5_width}]
 set stripe_m1_width 0.44
 
 # The first TopMetal1 stripe of the partition is VSS on its west edge. The

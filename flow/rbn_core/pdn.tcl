@@ -24,13 +24,16 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # METAL5 STRIPES
 # They spread the current across the strip and cross the banks' Metal4
-# supply pins. At a 30 um pitch every bank has a VDD_SW stripe over the
-# 38.8 um of its VDD! pins next to the pin edge. They form a grid of their
-# own, since pdngen looks for a connection from the rails to the next layer
-# up, which Metal5 runs parallel to.
+# supply pins: every bank has VDD_SW stripes over the 38.8 um of its VDD!
+# pins next to the pin edge. They form a grid of their own, since pdngen
+# looks for a connection from the rails to the next layer up, which Metal5
+# runs parallel to. Each stripe lies in the middle of a row, between the
+# rails' via stacks: a stripe over a rail put its TopVia1 array on top of the
+# stack's, on another cut grid, and at the west edge the VSS stack went
+# through the VDD_SW stripe.
 define_pdn_grid -name lateral_grid -voltage_domains CORE
 add_pdn_stripe -grid lateral_grid -layer Metal5 -width $::stripe_m5_width \
-  -pitch $::stripe_m5_pitch -offset [expr {$::stripe_m5_pitch / 4.0}]
+  -pitch $::stripe_m5_pitch -spacing $::stripe_m5_spacing -offset $::stripe_m5_offset
 add_pdn_connect -grid lateral_grid -layers {Metal5 TopMetal1}
 
 # BANK PINS
