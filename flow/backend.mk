@@ -14,7 +14,7 @@ CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
 include flow/stage.mk
 
-.PHONY: core top cts-core grt-core route-core eco-core gds-core views-core-final picture-core \
+.PHONY: core top cts-core grt-core route-core eco-core sinks-core gds-core views-core-final picture-core \
   cts-top grt-top route-top eco-top gds-top picture-top
 
 core: views-core-final picture-core
@@ -57,8 +57,16 @@ eco-core: route-core
 
 picture = run RUN_SCRIPT=$(CURDIR)/flow/backend/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
-gds-core: eco-core
-	$(call stage,rbn_core,gds,eco,\
+# Register clock pins still over the slew bound at the typical corner get a
+# buffer each, on the routed database.
+clock_sinks = run RUN_SCRIPT=$(CURDIR)/flow/backend/clock_sinks.tcl RUN_LOG_NAME_STEM=5_6_clock_sinks \
+  ECO_SPEF=$(call eco_spef,$(1),5_route)
+
+sinks-core: eco-core
+	$(call stage,rbn_core,sinks,eco,$(CORE) $(call clock_sinks,rbn_core),flow/backend/clock_sinks.tcl)
+
+gds-core: sinks-core
+	$(call stage,rbn_core,gds,sinks,\
 	  $(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 picture-core: gds-core

@@ -37,6 +37,7 @@ BACKEND_FLOW_STAGE = {
     "grt": "grt",
     "route": "route",
     "eco": "eco",
+    "sinks": "sinks",
     "gds": "final",
     "views_final": "views",
     "picture": "picture",
@@ -44,7 +45,7 @@ BACKEND_FLOW_STAGE = {
 BACKEND_FIRST_STAGE = {
     "BACKEND_SDC_FILE": "cts",
     "BANK_CLOCK_LATE": "cts",
-    "TYP_LIB_FILES": "views",
+    "TYP_LIB_FILES": "sinks",
 }
 
 

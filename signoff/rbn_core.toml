@@ -58,7 +58,7 @@ load_ff = 20.0                     # a clamp input in the shell and about 100 um
 # whose capacitance unit is the picofarad, a limit that no load meets. The
 # value is the macro's 64 fF written in farads, and the flow repairs to that.
 [[timing.macro_pin]]
-name = ["g_bank*.u_slice.u_bank.u_sram/A_DOUT*"]
+name = ["g_bank*.u_slice/u_bank/u_sram/A_DOUT*"]
 reason = "Liberty limit of 6.4e-14 pF, a unit slip for 64 fF; the loads stay within the pin's tables and under 64 fF in the flow"
 
 [[crossing]]
