@@ -14,6 +14,8 @@ first_pass         rbn_core    sign-off     -0.725   -4.302   -0.029 0        no
 first_pass         triglav_rbn sign-off     +1.859   0.000    +0.040 0        not finished 85,271
 freeze_pass        rbn_core    sign-off     +0.050   0.000    +0.030 0        20,731       925,997
 freeze_pass        triglav_rbn sign-off     +0.496   0.000    +0.023 0        unfinished   94,191
+grid_pass          rbn_core    sign-off     +0.072   0.000    +0.029 0        0            926,596
+grid_pass          triglav_rbn sign-off     +0.227   0.000    +0.018 0        not run      95,298
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -27,3 +29,5 @@ Records:
 - ``flat_timing.rst``: flat timing of both final netlists in sta.
 - ``gatesim_reset_fabric.rst``: the gate-level ``reset_fabric`` failures and the switch model's count of requests.
 - ``freeze_pass.rst``: both levels in the freeze outline, the ECO round on sign-off's capacitance, and the grid faults of the partition.
+- ``grid_pass.rst``: the partition's grid redrawn between the rails, the partition's whole sign-off runs, and the clock pin buffer stage.
+- ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
