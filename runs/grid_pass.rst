@@ -34,12 +34,12 @@ ECO, round 2   setup -0.33 to +0.079 ns, hold +0.030 ns; 3 cells upsized, 2 hold
                18 nets routed again; check after it +0.07 ns setup, +0.03 ns hold
 ============== ==========================================================================
 
-The ECO figures are the flow's extraction with sign-off's scaling, both corners loaded. The top was built on the partition's views in 20 minutes, and its two ECO rounds left it at +0.030 ns hold.
+The ECO figures are the flow's extraction with sign-off's scaling, both corners loaded.
 
 First whole run of the partition
 --------------------------------
 
-``signoff run signoff/rbn_core.toml -j 7 --record`` ran whole in 81 minutes. It passed 26 checks and failed two:
+``signoff run signoff/rbn_core.toml -j 7 --record`` ran whole in about 80 minutes. It passed 26 checks and failed two:
 
 ::
 
@@ -51,7 +51,7 @@ First whole run of the partition
 Both were already in the freeze build's ``--only timing`` run, which was read for its slack alone.
 
 - The bank output pins were named with dots through the hierarchy. The instances are ``g_bank[N].u_slice/u_bank/u_sram``, and the entry now reads ``g_bank*.u_slice/u_bank/u_sram/A_DOUT*``.
-- The tree builder put ``u_ijtag/u_status_sync/meta[29]`` on ``clknet_3_4_5_tck``, a trunk net that drives five leaf buffers 1.2 mm from its driver, since every leaf buffer near the register already had eight loads. Its clock pin read 166.6 ps at typical in sign-off and 171.9 ps with the flow's extraction of the final database. Fifteen other registers sit on trunk nets, all short ones, and every other register clock pin read 120 ps or less in that extraction.
+- The tree builder put ``u_ijtag/u_status_sync/meta[29]`` on ``clknet_3_4_5_tck``, a trunk net that drives five leaf buffers 1.2 mm from its driver, since every leaf buffer near the register already had eight loads. Its clock pin read 166.6 ps at typical in sign-off and 171.9 ps with the flow's extraction of the final database. Fifteen other registers sit on trunk nets, 38 to 852 um from their drivers, and every other register clock pin read 120 ps or less in that extraction.
 
 ``flow/backend/clock_sinks.tcl`` is a new stage after the ECO rounds (``make -f flow/backend.mk sinks-core``). It reads the typical corner with the flow's last extraction, gives each register clock pin over 140 ps a ``sg13g2_buf_4`` beside the register, legalizes only the new cells and routes the two nets again. On this build it found the one pin, moved no other cell, and the reroute ended with 0 violations and 0 antenna faults.
 
