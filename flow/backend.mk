@@ -53,7 +53,7 @@ eco_round = $(eco_extract) RUN_LOG_NAME_STEM=5_4_extract ECO_ODB=5_3_fillcell.od
 
 eco-core: route-core
 	$(call stage,rbn_core,eco,route,$(CORE) $(call eco_round,rbn_core),\
-	  flow/backend/eco.tcl flow/backend/eco_extract.tcl)
+	  flow/backend/eco.tcl flow/backend/eco_extract.tcl flow/backend/eco_procs.tcl)
 
 picture = run RUN_SCRIPT=$(CURDIR)/flow/backend/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
@@ -63,7 +63,7 @@ clock_sinks = run RUN_SCRIPT=$(CURDIR)/flow/backend/clock_sinks.tcl RUN_LOG_NAME
   ECO_SPEF=$(call eco_spef,$(1),5_route)
 
 sinks-core: eco-core
-	$(call stage,rbn_core,sinks,eco,$(CORE) $(call clock_sinks,rbn_core),flow/backend/clock_sinks.tcl)
+	$(call stage,rbn_core,sinks,eco,$(CORE) $(call clock_sinks,rbn_core),flow/backend/clock_sinks.tcl flow/backend/eco_procs.tcl)
 
 gds-core: sinks-core
 	$(call stage,rbn_core,gds,sinks,\
@@ -104,7 +104,7 @@ route-top: grt-top
 
 eco-top: route-top
 	$(call stage,triglav_rbn,eco,route,$(TOP) $(call eco_round,triglav_rbn),\
-	  flow/backend/eco.tcl flow/backend/eco_extract.tcl)
+	  flow/backend/eco.tcl flow/backend/eco_extract.tcl flow/backend/eco_procs.tcl)
 
 gds-top: eco-top
 	$(call stage,triglav_rbn,gds,eco,\

@@ -11,6 +11,7 @@ read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # SLOW CLOCK PINS
 # The tree builder can leave a register on a trunk net when every leaf
@@ -33,73 +34,22 @@ if {[llength $slow_pins] == 0} {
 }
 
 # BUFFERS
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [eco_snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach pin $slow_pins {
   set name [get_full_name $pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
   puts "$name: [format %.1f [expr {[get_property $pin slew_max] * 1000}]] ps"
-  insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [eco_location $inst] \
     -buffer_name clock_sink_buffer_$index -net_name clock_sink_net_$index
   incr index
 }
 
-# Only the new buffers move while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets rerouted: [dict size $touched]"
-global_route -end_incremental -allow_congestion
-
-# ROUTE
-set_thread_count $::env(NUM_CORES)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_clock_sinks_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-  puts "Antenna violations left after the clock pin buffers"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
+# Only the new buffers move while they are legalized, and only their nets
+# are routed again.
+eco_legalize $block $before
+eco_reroute $block $before $::env(REPORTS_DIR)/5_clock_sinks_drc.rpt
 write_db $::env(RESULTS_DIR)/5_route.odb

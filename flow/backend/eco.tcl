@@ -3,6 +3,7 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # EXTRACTED TIMING
 # The flow's repairs ran on estimates. This round reads the routed wires as
@@ -16,31 +17,40 @@ proc read_extracted {} {
     read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
   }
 }
+# Slew and capacitance are checked on sign-off's slow corner with the wire
+# capacitance 10% over the extraction's, since rerouted nets come out longer
+# or shorter.
+set read_margin [list read_spef -corner slow [file rootname $::env(ECO_SPEF)]_slow_margin.spef]
+eval $read_margin
+set limits_before [llength [eco_limit_violators]]
 read_extracted
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $limits_before == 0} {
   puts "No repair needed"
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
 # REPAIR
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [eco_snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Setup is repaired by sizing alone, since the resizer's buffering builds
-# trees from global routes and stops on some routed nets (RSZ-0074, a driver
-# and a load in one global cell). New hold buffers' nets are estimated from
-# placement. The estimate covers every net, so the extracted parasitics are
-# read again over it.
+# New nets are estimated from placement. The estimate covers every net, so
+# the extracted parasitics are read again over it.
 estimate_parasitics -placement
 read_extracted
+
+# The flow repairs slew and capacitance last at global route, on estimated
+# wires, and the extraction finds some nets longer. Their drivers are sized up
+# here, or buffered where the kit has no stronger cell.
+eco_repair_limits $read_margin read_extracted sg13g2_buf_4
+
+# Setup is repaired by sizing alone, since the resizer's buffering builds
+# trees from global routes and stops on some routed nets (RSZ-0074, a driver
+# and a load in one global cell).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 
 # Hold repair legalizes the whole block after inserting its buffers, and the
@@ -58,63 +68,8 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
-# Cells that repair left alone are locked while the new ones are legalized,
-# so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets of every new, resized, moved or flipped cell lose their wires and are routed
-# again. The rest keep theirs.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO nets rerouted: [dict size $touched]"
-# A crowded spot left to the detailed router is cheaper than a failed
-# round.
-global_route -end_incremental -allow_congestion
-
-# ROUTE
-# The nets that were routed again can break antenna rules again, so
-# antenna repair and routing go round until the checker finds none.
-set_thread_count $::env(NUM_CORES)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-  puts "Antenna violations left after the ECO round"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Only new and resized cells move while they are legalized. Their nets are
+# routed again.
+eco_legalize $block $before
+eco_reroute $block $before $::env(REPORTS_DIR)/5_eco_drc.rpt
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -10,15 +10,18 @@ write_spef $::env(ECO_SPEF)
 # CORNER COPIES
 # Sign-off times the slow corner with the extracted capacitance scaled by
 # 1.12 and the fast corner by 0.88 (maximum and minimum RC). The repair reads
-# copies scaled the same way, or it stops short of sign-off's slow slack.
+# copies scaled the same way, or it stops short of sign-off's slow slack. Its
+# slew and capacitance check reads the slow copy with 10% more (1.232).
 set corner_spefs {}
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 fast 0.88 slow_margin 1.232} {
   set copy [file rootname $::env(ECO_SPEF)]_$corner.spef
   exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::env(ECO_SPEF) > $copy
   if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy}]} {
     error "No capacitance unit to scale in $::env(ECO_SPEF)"
   }
-  dict set corner_spefs $corner $copy
+  if {$corner ne "slow_margin"} {
+    dict set corner_spefs $corner $copy
+  }
 }
 
 # TIMING
