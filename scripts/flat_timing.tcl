@@ -447,7 +447,29 @@ foreach line [violations -max_capacitance] {
 dict set figures dout_capacitance_violations $dout
 dict set figures capacitance_violations $capacitance
 dict set figures slew_violations [llength [violations -max_slew]]
-dict set figures fanout_violations [llength [violations -max_fanout]]
+# Antenna diodes are no logic load, and sign-off leaves them out of a net's
+# fanout, while report_check_types counts them: the flow's antenna repair puts
+# up to 24 on one net. Each driver over its limit is counted again without
+# them.
+set fanout 0
+foreach line [violations -max_fanout] {
+  lassign $line pin limit
+  set loads 0
+  set pins [sta::Pin_connected_pin_iterator [get_pins $pin]]
+  while {[$pins has_next]} {
+    set load [$pins next]
+    if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"
+        && [get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  $pins finish
+  if {$loads > $limit} {
+    puts "Fanout over the limit without antenna diodes: $pin $loads (at most $limit)"
+    incr fanout
+  }
+}
+dict set figures fanout_violations $fanout
 dict set figures unannotated $unannotated
 dict set figures unconstrained $unconstrained
 
