@@ -299,6 +299,10 @@ flat-timing-bad:
 FINAL_CORE = $(call results,rbn_core)/6_final.odb
 FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
 SIGNOFF_JOBS ?= 8
+# The top's decks run the kit's extra rules flat over the whole die, the
+# partition's cells included, and one process took up to 20 GB on this
+# machine (47 GB), so fewer run at once there.
+TOP_SIGNOFF_JOBS ?= 2
 
 .PHONY: signoff signoff-build signoff-run own-checks
 
@@ -317,7 +321,7 @@ signoff-build:
 signoff-run:
 	@status=0; \
 	signoff run signoff/rbn_core.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/triglav_rbn.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/triglav_rbn.toml -j $(TOP_SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 own-checks:

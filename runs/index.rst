@@ -16,6 +16,8 @@ freeze_pass        rbn_core    sign-off     +0.050   0.000    +0.030 0        20
 freeze_pass        triglav_rbn sign-off     +0.496   0.000    +0.023 0        unfinished   94,191
 grid_pass          rbn_core    sign-off     +0.072   0.000    +0.029 0        0            926,596
 grid_pass          triglav_rbn sign-off     +0.227   0.000    +0.018 0        not run      95,298
+electrical_pass    rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
+electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        not run      94,106
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -30,4 +32,5 @@ Records:
 - ``gatesim_reset_fabric.rst``: the gate-level ``reset_fabric`` failures and the switch model's count of requests.
 - ``freeze_pass.rst``: both levels in the freeze outline, the ECO round on sign-off's capacitance, and the grid faults of the partition.
 - ``grid_pass.rst``: the partition's grid redrawn between the rails, the partition's whole sign-off runs, and the clock pin buffer stage.
+- ``electrical_pass.rst``: slew and capacitance repaired in the ECO rounds, and the partition's whole run that passes.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.

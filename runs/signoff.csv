@@ -11,16 +11,16 @@ rbn_core,bench_steady_end_ns,543524
 rbn_core,bench_steady_start_ns,334841
 rbn_core,bench_sustained_stall_cycles,0
 rbn_core,bench_timeout_request_cycles,41
-rbn_core,cell_area_um2,926596
+rbn_core,cell_area_um2,926643
 rbn_core,core_area_um2,1.2492e+07
 rbn_core,die_area_um2,1.25453e+07
 rbn_core,excepted_endpoints,24988
 rbn_core,exceptions,21
-rbn_core,hold_slack_ns,0.028711
+rbn_core,hold_slack_ns,0.029264
 rbn_core,max_delays_ns,92.111
 rbn_core,period_ns,11.111
-rbn_core,power_mw,76.5954
-rbn_core,setup_slack_ns,0.071809
+rbn_core,power_mw,76.5956
+rbn_core,setup_slack_ns,0.014738
 rbn_core,synth_cells,36461
 rbn_core,timed_endpoints,67594
-rbn_core,wire_length_um,4.2339e+06
+rbn_core,wire_length_um,4.23383e+06

@@ -1,0 +1,74 @@
+Slew and capacitance repair after routing
+=========================================
+
+The partition's whole run on the grid build (``grid_pass.rst``) failed electrical alone: 13 pins over Liberty's slew limit and 2 over its capacitance limit at slow, on nets that the flow's last repair, at global route, had estimated shorter than the extraction found them. The ECO rounds on the routed database now repair both, and the partition and the top were built again from the ECO stage (commit ``b13367b``, RTL of ``72a23d9``) with ``make -f flow/backend.mk core NUM_CORES=8``, then ``make place-top`` and ``make -f flow/backend.mk top``.
+
+Repair
+------
+
+``flow/backend/eco_procs.tcl`` holds what the ECO stages share: the snapshot of every instance, the legalization of new and resized cells alone, and the reroute of their nets with the antenna rounds (before, ``eco.tcl`` and ``clock_sinks.tcl`` each had a copy). Its slew and capacitance repair reads the slow corner's extraction with sign-off's scaling and 10% more wire capacitance (a ``*C_UNIT`` of 1.232 in place of 1.12, written by ``eco_extract.tcl``), takes the pins that ``report_check_types`` finds over their limits, and gives each net's driver the next stronger cell of the same function. Where the kit has none (``a22oi``, ``nand3``, ``dlygate4sd3``), a ``sg13g2_buf_4`` beside the driver takes over the net. It runs before the setup and hold repair of each round.
+
+Tried first on the grid build's final database with sign-off's slow SPEF, the repair found 16 drivers at the margin (the 15 misses come from 6 of them), sized 13 up, buffered 3, and left no pin over either limit with the margin. A buffered net's parasitics still name its old driver until the next extraction, so such a net is judged again in the second round, not in the first.
+
+Flow
+----
+
+============== ==========================================================================
+Stage          rbn_core
+============== ==========================================================================
+ECO, round 1   17 drivers over with the margin: 14 sized up (4 flops to ``sdfrbpq_2``,
+               6 buffers to ``buf_2``, a ``nor2``, an ``a21oi``, 2 inverters), 3
+               buffered; setup -1.89 ns
+               and hold -0.52 ns before; 36 cells upsized for setup, 147 hold buffers,
+               454 nets routed again; 28 minutes
+ECO, round 2   no driver over with the margin; setup -0.30 ns and hold +0.029 ns
+               before; 3 cells upsized, 2 hold buffers, 13 nets routed again
+Check          setup +0.015 ns (``reg_busy``, a port budget), hold +0.030 ns
+Clock pins     1 register clock pin over 140 ps at typical (166.7 ps), buffered
+GDS, views     8 minutes
+============== ==========================================================================
+
+The ECO figures are the flow's extraction with sign-off's scaling, both corners loaded. The top's ECO round found no driver over the margin; its check read setup +0.133 ns and hold +0.034 ns.
+
+Whole run of the partition
+--------------------------
+
+``signoff run signoff/rbn_core.toml -j 7 --record`` on this build passed every check but electrical, which failed on the two rows of ``signoff/pending`` that had listed the slew and capacitance misses: nothing failed under them any more. With the rows removed, ``signoff run signoff/rbn_core.toml -j 10 --record`` ran whole in 89 minutes and ended ``SIGNOFF PASS rbn_core: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``. The figures of both runs are the same, apart from the RTL simulation's run time.
+
+=================== ==============================================================
+Check               rbn_core
+=================== ==============================================================
+lock, design, size, pass
+structure, equiv,
+rtl, crossings
+bench, coverage,    pass (16, 8 and 24 items; coverage 100% of 775 lines and
+gatesim             289 branches)
+mutants             27 of 30, 17 of 20
+placement, grid,    pass; 47,298 cells, 926,643 um2
+antenna, macros
+slack, corners      pass (57 and 15 items)
+electrical          28 of 28: no pin over Liberty's limits in any mode or corner;
+                    at slow the worst slew is 0.549 ns on
+                    ``g_bank[9].u_slice/u_bank/u_sram/A_ADDR[9]`` (limit 0.595 ns)
+                    and the worst load 273.8 fF (limit 300 fF)
+clocks              24 of 24, worst clock pin slew 89.0 ps at typical
+power               76.60 mW, typical, workload
+ir                  VDD_SW 0.67% at ``clkbuf_5_9_1_core_clk_regs``, VSS 0.71% at a
+                    hold buffer of bank 7 (limit 1.2%)
+routing             6 of 6: 0 shorts, 0 opens, 0 rule violations
+drc                 3 of 3, 0 markers in the front end, back end and wells; the
+                    kit's extra rules are left out at over 10,000 cells
+lvs                 10 of 10, 1,585,491 instances, 47,791 nets, 275 ports compared
+=================== ==============================================================
+
+=========== ========================= ============ ============
+Mode        Setup slow                Hold slow    Hold fast
+=========== ========================= ============ ============
+func_on     +0.015 (``reg_busy``),    +0.038       +0.029
+            +0.062 register to
+            register
+scan_shift  +0.015, +0.075            +0.038       +0.029
+mbist       +0.015, +0.062            +0.038       +0.029
+=========== ========================= ============ ============
+
+The setup margin fell from +0.072 ns on the grid build to +0.015 ns. The worst path is now the ``reg_busy`` output against its port budget, from ``u_regs/enable``; register to register the worst is a bank's read data into the lane's taps at +0.062 ns. Setup TNS is 0 in every mode.

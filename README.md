@@ -22,13 +22,13 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-The design is not signed off. The freeze-outline build (`runs/freeze_pass.rst`) left the partition's grid breaking the kit's rules, so its Metal5 stripes now lie between the rails and the partition was built again from its floorplan, with a last ECO stage that buffers register clock pins over the slew bound (`runs/grid_pass.rst`). `rbn_core`'s whole run on this build passes 27 checks and fails one, electrical, with 13 pins over Liberty's slew limit and 2 over its capacitance limit at slow, which no repair after routing covers yet. DRC, LVS and routing of the partition are clean. The top was built again on the partition's new views, and its layout and timing checks pass in a run with `--only layout,timing`. The top has no whole run on this build, so its DRC, LVS and levels are not judged yet. The misses stand in `signoff/pending`.
+`rbn_core` is signed off: its whole sign-off run on the build of commit `b13367b` ends in SIGNOFF PASS (`runs/electrical_pass.rst`). The ECO rounds on the routed database now repair slew and capacitance on the extracted slow corner as well as timing, which cleared the 15 pins over Liberty's limits that the grid build (`runs/grid_pass.rst`) left. The top, built again on the partition's new views, passes its layout and timing checks in a run with `--only layout,timing`, but has no whole run on this build, so it is not signed off, and its DRC, LVS and levels stand in `signoff/pending`.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
 The outline comes from the routed cell area of the first pass (`runs/first_pass.rst`): 85,271 um2 in the shell and 926,346 um2 in the partition without fill, with 5,899,603 um2 of SRAMs, 6,911,220 um2 in all. At 52% this needs 13,290,808 um2 of top-level core. `flow/outline.tcl` takes 471 partition rows from a 4:1 strip and the width that gives the top's core that area. The die is 7,336.32 x 1,820.38 um (13.355 mm2) and `rbn_core` 7,046.40 x 1,780.38 um.
 
-Figures below come from the build of commit `afa1c0a` (RTL of `72a23d9`) in `runs/grid_pass.rst`, unless the run says otherwise.
+Figures below come from the build of commit `b13367b` (RTL of `72a23d9`) in `runs/electrical_pass.rst`, unless the run says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -36,29 +36,32 @@ Figures below come from the build of commit `afa1c0a` (RTL of `72a23d9`) in `run
 | Samples per lane and cycle | at least 0.75 | 0.9814 (`LANES` = 1) | bench `+test=workload` |
 | Bypass latency | at most 4 cycles | 3 cycles | bench `+test=bypass` |
 | Input stall at the sustained rate | none | 0 cycles | bench `+test=sustained` |
-| Cells, both levels | about 32,000 | 36,788 synthesized, 52,986 routed without fill (47,291 + 5,695) | `make synth`, `make check-layout` |
-| Setup at slow, rbn_core | 0 ns | +0.072 ns in func_on and mbist, +0.110 ns in scan_shift (57 of 57 slack items) | `signoff run signoff/rbn_core.toml` |
-| Hold, rbn_core | 0 ns | +0.029 ns at fast, +0.035 ns at slow | `signoff run signoff/rbn_core.toml` |
-| Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.227 ns at slow, hold +0.018 ns at fast | `signoff run --only layout,timing` |
+| Cells, both levels | about 32,000 | 36,788 synthesized, 52,980 routed without fill (47,298 + 5,682) | `make synth`, `make check-layout` |
+| Setup at slow, rbn_core | 0 ns | +0.015 ns in every mode, on the `reg_busy` output's port budget; +0.062 ns register to register (57 of 57 slack items) | `signoff run signoff/rbn_core.toml` |
+| Hold, rbn_core | 0 ns | +0.029 ns at fast, +0.038 ns at slow | `signoff run signoff/rbn_core.toml` |
+| Slew, capacitance and fanout, rbn_core | Liberty's limits | 0 pins over in every mode and corner; at slow the worst slew is 0.549 ns of 0.595 ns (a bank address pin) and the worst load 273.8 of 300 fF | `signoff run signoff/rbn_core.toml` |
+| Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.136 ns at slow, hold +0.034 ns at fast | `signoff run --only layout,timing` |
 | Flat timing, both levels | 0 ns | met in every mode: setup +0.072 ns at slow, hold +0.029 ns at fast | `make flat-timing` |
-| Utilization | 52% | 52.14% in the freeze outline | `make check-layout` |
+| Utilization | 52% | 52.13% in the freeze outline | `make check-layout` |
 | Pin sides and clamps | plan | 0 of 561 pins off their edge, 128 of 128 outputs clamped | `make check-layout` |
 | Mutants caught, triglav_rbn | 85% all, 70% control | 27 of 30, 15 of 20 | `signoff run --only mutants` |
 | Mutants caught, rbn_core | 85% all, 70% control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches (99.1% and 98.3% before the 5 exclusions) | `signoff run --only coverage` |
 | Static IR drop, rbn_core | 1.2% of the supply at the workload | 0.67% on VDD_SW and 0.71% on VSS, from the plan's taps | `signoff run signoff/rbn_core.toml` |
-| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.30% on VDD and 0.25% on VSS; 0 on VDD_SW, whose top metal is only the tap landings | `signoff run --only layout,timing` |
+| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.27% on VDD and 0.24% on VSS; 0 on VDD_SW, whose top metal is only the tap landings | `signoff run --only layout,timing` |
 | DRC, rbn_core | clean | 0 markers in the front end, back end and wells; the kit's extra rules are left out at over 10,000 cells | `signoff run signoff/rbn_core.toml` |
-| LVS, rbn_core | clean | clean: 1,585,497 instances, 47,788 nets and 275 ports compared | `signoff run signoff/rbn_core.toml` |
+| LVS, rbn_core | clean | clean: 1,585,491 instances, 47,791 nets and 275 ports compared | `signoff run signoff/rbn_core.toml` |
 | DRC and LVS, triglav_rbn | clean | not run on this build | |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
-- The top has no whole sign-off run on this build. Its decks run flat over the whole die with the kit's extra rules (its own cells are under 10,000), and with three running together one reached 20 GB on a 47 GB machine before they were stopped. The top's run must have the machine to itself. `levels` at the top needs the partition's whole run on the same GDS.
-- A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, found two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on this build's top GDS before the clock pin buffer, and none at the partition's edge (`runs/grid_pass.rst`). Sign-off's antenna check passes them.
-- `rbn_core` breaks Liberty's slew limit on 13 pins (worst 2.723 ns against 2.507 ns) and its capacitance limit on 2 (321.4 and 304.5 fF against 300 fF) at slow. The flow repairs both last at global route, and the ECO rounds on the routed database repair only timing. Flat timing counts 13 slew and 2 capacitance misses as well, and 22 fanout misses besides the banks' `A_DOUT`, which its script prints without judging and which have not been traced yet.
+- The top has no whole sign-off run on this build. Its DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top needs the partition's whole run on the same GDS, which this build now has.
+- A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, found two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on the grid build's top GDS, and none at the partition's edge (`runs/grid_pass.rst`). Sign-off's antenna check passes them.
+- The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps.
+- The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On this build the second round buffered none.
 - Flat timing passes only because the top's flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns. Flat, the port delays count from the partition's mean clock arrival, up to 0.43 ns ahead of the shell's, which the top's own run cannot see.
 - The SRAM's Liberty gives `A_DOUT` a `max_capacitance` of 6.4e-14 in a file whose unit is the picofarad. The flow reads run-time copies with 0.064. Sign-off lists the pins under `[[timing.macro_pin]]`.
 - Mutants that survive the bench (both bars are met, but each still needs a better test): in the BIST engines the march element decode, the wait counter and the start and refusal conditions of one bank (no bench run can inject a memory fault, so a march that skips work still passes); `ahb_hrdata` outside a read data phase; the core registers' read data while no access is pending; the core clock enable's synchronizer; a stage of the lane's return information; the packer's view count above bit 10; the stream select's offer term; the writer's error pulse reset and the input register's skid word; and one tap-column select that changes nothing observable.
+- Repeated code: `flow/scripts/write_views.tcl` (the placed views) and `flow/backend/write_views.tcl` (the final views) share their first 19 lines in shape. Merging them changes the placed views' stage key, so it waits for the next build from placement.
 - `rbn_iso_and` clamps are described in the UPF, but OpenROAD's `read_upf` rejects the supply commands and per-element isolation, so the UPF is not read by the flow.
