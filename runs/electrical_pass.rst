@@ -72,3 +72,34 @@ mbist       +0.015, +0.062            +0.038       +0.029
 =========== ========================= ============ ============
 
 The setup margin fell from +0.072 ns on the grid build to +0.015 ns. The worst path is now the ``reg_busy`` output against its port budget, from ``u_regs/enable``; register to register the worst is a bank's read data into the lane's taps at +0.062 ns. Setup TNS is 0 in every mode.
+
+Top
+---
+
+The top was built again on the partition's new views (``make place-top``, ``make -f flow/backend.mk top``, about 30 minutes). Its ECO round found no driver over the slew and capacitance margin. ``signoff run signoff/triglav_rbn.toml --only layout,timing -j 4 --out build/signoff_top_timing``, run beside the partition's whole run, passed every check it ran: placement, antenna, routing (6 of 6), grid (9 of 9), macros, power (6.47 mW in the shell), parasitics, corners, electrical (37 of 37), slack (78 of 78), drop, clocks (44 of 44), constrained, exceptions and sdc.
+
+=========== ============ ============ ============ ============
+Mode        Setup slow   Setup fast   Hold slow    Hold fast
+=========== ============ ============ ============ ============
+func_on     +0.136       +3.803       +0.396       +0.034
+func_off    +0.136       +3.803       +0.396       +0.125
+scan_shift  +3.549       +9.278       +0.396       +0.034
+mbist       +0.136       +3.803       +0.396       +0.034
+=========== ============ ============ ============ ============
+
+Drop at the top is 0.27% on VDD and 0.24% on VSS (limit 0.4%).
+
+The top's whole run (``signoff run signoff/triglav_rbn.toml -j 5 --record``) was started once the partition's run had passed, with the machine otherwise free but for CI. After 28 minutes it had passed 23 checks, among them bench, coverage, crossings, rtl, equivalence and every layout and timing check, and had mutants, gate-level simulation, drop, DRC, LVS and levels still to finish, with the command's own process at 19 GB and no deck started, when this record was written. The top's DRC, LVS and levels are therefore not judged on this build.
+
+Own checks and flat timing
+--------------------------
+
+On the final databases of this build:
+
+- ``make check-layout``: utilization PASS, 52.13% (top cells 94,105.7 um2 in 5,682, partition cells 926,643.1 um2 in 47,298, SRAMs 5,899,603.4 um2, over 13,274,596.7 um2); pin sides PASS, 0 of 561 off their edge; clamps PASS, 128 outputs to 128 gates.
+- ``make scan-flush``: PASS, 8,286 flops through the top's chains in 1,041 shifts, ``pwr_sw_req`` held.
+- ``make power-sim``: PASS, the bypass equal with VDD_SW off (768 beats), the first view after power-up equal to the model (1,536 beats).
+- ``make flat-timing FLAT_TOP_OUT=build/signoff_top_timing``: PASS in every mode, setup +0.062 ns at slow, hold +0.029 ns at fast, and no pin over Liberty's capacitance, slew or fanout limits besides the 768 bank ``A_DOUT`` pins that sign-off lists under ``[[timing.macro_pin]]``. The fanout count now leaves out antenna diodes, as sign-off does; the 22 fanout misses of the grid build's flat run were all diodes.
+- The stricter antenna deck (``grid_pass.rst``) on this build's top GDS ran 66 minutes in 5.9 GB and found the same two nets as on the grid build, at 202.1 and 200.3 against the limit of 200.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed 15 of 15 on commit ``87c5e79`` in about 20 minutes.

@@ -22,7 +22,7 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-`rbn_core` is signed off: its whole sign-off run on the build of commit `b13367b` ends in SIGNOFF PASS (`runs/electrical_pass.rst`). The ECO rounds on the routed database now repair slew and capacitance on the extracted slow corner as well as timing, which cleared the 15 pins over Liberty's limits that the grid build (`runs/grid_pass.rst`) left. The top, built again on the partition's new views, passes its layout and timing checks in a run with `--only layout,timing`, but has no whole run on this build, so it is not signed off, and its DRC, LVS and levels stand in `signoff/pending`.
+`rbn_core` is signed off: its whole sign-off run on the build of commit `b13367b` ends in SIGNOFF PASS (`runs/electrical_pass.rst`). The ECO rounds on the routed database now repair slew and capacitance on the extracted slow corner as well as timing, which cleared the 15 pins over Liberty's limits that the grid build (`runs/grid_pass.rst`) left. The top, built again on the partition's new views, passes its layout and timing checks in a run with `--only layout,timing`. Its whole run was started once the partition's had passed, and had not reached its DRC and LVS when this was written, so the top is not signed off, and its DRC, LVS and levels stand in `signoff/pending`.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
@@ -41,7 +41,7 @@ Figures below come from the build of commit `b13367b` (RTL of `72a23d9`) in `run
 | Hold, rbn_core | 0 ns | +0.029 ns at fast, +0.038 ns at slow | `signoff run signoff/rbn_core.toml` |
 | Slew, capacitance and fanout, rbn_core | Liberty's limits | 0 pins over in every mode and corner; at slow the worst slew is 0.549 ns of 0.595 ns (a bank address pin) and the worst load 273.8 of 300 fF | `signoff run signoff/rbn_core.toml` |
 | Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.136 ns at slow, hold +0.034 ns at fast | `signoff run --only layout,timing` |
-| Flat timing, both levels | 0 ns | met in every mode: setup +0.072 ns at slow, hold +0.029 ns at fast | `make flat-timing` |
+| Flat timing, both levels | 0 ns | met in every mode: setup +0.062 ns at slow, hold +0.029 ns at fast; no pin over Liberty's capacitance, slew or fanout limits | `make flat-timing FLAT_TOP_OUT=build/signoff_top_timing` |
 | Utilization | 52% | 52.13% in the freeze outline | `make check-layout` |
 | Pin sides and clamps | plan | 0 of 561 pins off their edge, 128 of 128 outputs clamped | `make check-layout` |
 | Mutants caught, triglav_rbn | 85% all, 70% control | 27 of 30, 15 of 20 | `signoff run --only mutants` |
@@ -52,12 +52,12 @@ Figures below come from the build of commit `b13367b` (RTL of `72a23d9`) in `run
 | Static IR drop, triglav_rbn | 0.4% of the supply at the workload | 0.27% on VDD and 0.24% on VSS; 0 on VDD_SW, whose top metal is only the tap landings | `signoff run --only layout,timing` |
 | DRC, rbn_core | clean | 0 markers in the front end, back end and wells; the kit's extra rules are left out at over 10,000 cells | `signoff run signoff/rbn_core.toml` |
 | LVS, rbn_core | clean | clean: 1,585,491 instances, 47,791 nets and 275 ports compared | `signoff run signoff/rbn_core.toml` |
-| DRC and LVS, triglav_rbn | clean | not run on this build | |
+| DRC and LVS, triglav_rbn | clean | not finished on this build | |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
-- The top has no whole sign-off run on this build. Its DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top needs the partition's whole run on the same GDS, which this build now has.
-- A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, found two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on the grid build's top GDS, and none at the partition's edge (`runs/grid_pass.rst`). Sign-off's antenna check passes them.
+- The top has no finished whole sign-off run on this build. Its DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top needs the partition's whole run on the same GDS, which this build now has.
+- A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, finds two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on this build's top GDS, the same two as on the grid build, and none at the partition's edge (`runs/grid_pass.rst`, `runs/electrical_pass.rst`). Sign-off's antenna check passes them.
 - The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps.
 - The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On this build the second round buffered none.
 - Flat timing passes only because the top's flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns. Flat, the port delays count from the partition's mean clock arrival, up to 0.43 ns ahead of the shell's, which the top's own run cannot see.
