@@ -87,9 +87,19 @@ scan_shift  +3.549       +9.278       +0.396       +0.034
 mbist       +0.136       +3.803       +0.396       +0.034
 =========== ============ ============ ============ ============
 
-Drop at the top is 0.27% on VDD and 0.24% on VSS (limit 0.4%).
+Drop at the top read 0.27% on VDD and 0.24% on VSS (limit 0.4%) in that run, without the partition's power (below).
 
-The top's whole run (``signoff run signoff/triglav_rbn.toml -j 5 --record``) was started once the partition's run had passed, with the machine otherwise free but for CI. After 28 minutes it had passed 23 checks, among them bench, coverage, crossings, rtl, equivalence and every layout and timing check, and had mutants, gate-level simulation, drop, DRC, LVS and levels still to finish, with the command's own process at 19 GB and no deck started, when this record was written. The top's DRC, LVS and levels are therefore not judged on this build.
+The top's whole run (``signoff run signoff/triglav_rbn.toml -j 5 --record``) was started once the partition's run had passed, with the machine otherwise free but for CI. Its DRC reads ``rbn_core`` as a black box that its own run passed, so its decks stayed under 1.2 GB each while watched (the freeze build's, run flat, reached 20 GB). When this record was written it had not finished (mutants and levels were still running): 25 checks had passed, LVS among them (10 of 10), and drop and DRC had failed:
+
+::
+
+    FAIL  ir           1 of 3 items passed, 2153 s
+            fail drop/VDD_SW: 2.4308 % (at most 0.4), 29.2 mV at u_core (2717.73, 892.449)
+            fail drop/VSS: 1.9573 % (at most 0.4), 23.5 mV at u_core (2715.25, 887.938)
+    FAIL  drc          3 of 4 items passed, 2821 s
+            fail rule/Slt.c.TM1: 1 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (284.88, 889.99) in triglav_rbn
+
+VDD passed at 0.27%. Sign-off gives ``u_core`` the 76.6 mW of the partition's own run, and its voltage file for VDD_SW holds that one node, at the partition's centre, fed from the four taps on the south edge. The ``--only layout,timing`` runs of the top, on this build and on the grid build, ran while the partition's whole run was rewriting its report, found no report, and so counted no partition power: they read VDD_SW 0 and VSS 0.24% (0.25% on the grid build). Those drop figures leave the partition out. Where the 29 mV on VDD_SW lies, in the top's tap landings and grid over the partition or in the node's connection, is not traced yet. Nor is the TopMetal1 shape of the DRC marker, 5 um west of the partition's edge at mid height.
 
 Own checks and flat timing
 --------------------------

@@ -17,7 +17,7 @@ freeze_pass        triglav_rbn sign-off     +0.496   0.000    +0.023 0        un
 grid_pass          rbn_core    sign-off     +0.072   0.000    +0.029 0        0            926,596
 grid_pass          triglav_rbn sign-off     +0.227   0.000    +0.018 0        not run      95,298
 electrical_pass    rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
-electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        not run      94,106
+electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
