@@ -89,7 +89,7 @@ mbist       +0.136       +3.803       +0.396       +0.034
 
 Drop at the top read 0.27% on VDD and 0.24% on VSS (limit 0.4%) in that run, without the partition's power (below).
 
-The top's whole run (``signoff run signoff/triglav_rbn.toml -j 5 --record``) was started once the partition's run had passed, with the machine otherwise free but for CI. Its DRC reads ``rbn_core`` as a black box that its own run passed, so its decks stayed under 1.2 GB each while watched (the freeze build's, run flat, reached 20 GB). When this record was written it had not finished (mutants and levels were still running): 25 checks had passed, LVS among them (10 of 10), and drop and DRC had failed:
+The top's whole run (``signoff run signoff/triglav_rbn.toml -j 5 --record``) was started once the partition's run had passed, with the machine otherwise free but for CI. Its DRC reads ``rbn_core`` as a black box that its own run passed, so its decks stayed under 1.2 GB each while watched (the freeze build's, run flat, reached 20 GB). It ran whole in 50 minutes and ended ``SIGNOFF FAIL triglav_rbn (not signed off): 28 passed; failed: ir, drc``. LVS passed (10 of 10), levels passed on the partition's run, goals passed (0.9814 samples a cycle against 0.63 and 0.75), mutants 27 of 30 and 15 of 20, and power read 83.07 mW with the partition. It failed:
 
 ::
 
@@ -99,7 +99,7 @@ The top's whole run (``signoff run signoff/triglav_rbn.toml -j 5 --record``) was
     FAIL  drc          3 of 4 items passed, 2821 s
             fail rule/Slt.c.TM1: 1 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (284.88, 889.99) in triglav_rbn
 
-VDD passed at 0.27%. Sign-off gives ``u_core`` the 76.6 mW of the partition's own run, and its voltage file for VDD_SW holds that one node, at the partition's centre, fed from the four taps on the south edge. The ``--only layout,timing`` runs of the top, on this build and on the grid build, ran while the partition's whole run was rewriting its report, found no report, and so counted no partition power: they read VDD_SW 0 and VSS 0.24% (0.25% on the grid build). Those drop figures leave the partition out. Where the 29 mV on VDD_SW lies, in the top's tap landings and grid over the partition or in the node's connection, is not traced yet. Nor is the TopMetal1 shape of the DRC marker, 5 um west of the partition's edge at mid height.
+VDD passed at 0.27%. Sign-off gives ``u_core`` the 76.6 mW of the partition's own run, and its voltage file for VDD_SW holds that one node, at the partition's centre, fed from the four taps on the south edge. The ``--only layout,timing`` runs of the top, on this build and on the grid build, ran while the partition's whole run was rewriting its report, found no report, and so counted no partition power: they read VDD_SW 0 and VSS 0.24% (0.25% on the grid build). Those drop figures leave the partition out. Where the 29 mV on VDD_SW lies, in the top's tap landings and grid over the partition or in the node's connection, is not traced yet. The DRC marker is one merged TopMetal1 shape 30.08 um wide, from x = 269.84 to 299.92 um over the die's full height, 10 um of it inside the partition's edge.
 
 Own checks and flat timing
 --------------------------

@@ -32,5 +32,5 @@ Records:
 - ``gatesim_reset_fabric.rst``: the gate-level ``reset_fabric`` failures and the switch model's count of requests.
 - ``freeze_pass.rst``: both levels in the freeze outline, the ECO round on sign-off's capacitance, and the grid faults of the partition.
 - ``grid_pass.rst``: the partition's grid redrawn between the rails, the partition's whole sign-off runs, and the clock pin buffer stage.
-- ``electrical_pass.rst``: slew and capacitance repaired in the ECO rounds, and the partition's whole run that passes.
+- ``electrical_pass.rst``: slew and capacitance repaired in the ECO rounds, the partition's whole run that passes, and the top's whole run, which fails drop and DRC.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.

@@ -24,3 +24,28 @@ rbn_core,setup_slack_ns,0.014738
 rbn_core,synth_cells,36461
 rbn_core,timed_endpoints,67594
 rbn_core,wire_length_um,4.23383e+06
+triglav_rbn,bench_bist_march_us,244
+triglav_rbn,bench_bridge_wait_states,8
+triglav_rbn,bench_bypass_latency_cycles,3
+triglav_rbn,bench_bypass_stall_cycles,0
+triglav_rbn,bench_fabric_reset_longest_stall,0
+triglav_rbn,bench_lane_samples_per_cycle,0.9814
+triglav_rbn,bench_out_samples_per_cycle,0.9814
+triglav_rbn,bench_power_loss_longest_stall,0
+triglav_rbn,bench_steady_end_ns,543524
+triglav_rbn,bench_steady_start_ns,334841
+triglav_rbn,bench_sustained_stall_cycles,0
+triglav_rbn,bench_timeout_request_cycles,41
+triglav_rbn,cell_area_um2,94105.7
+triglav_rbn,core_area_um2,1.32746e+07
+triglav_rbn,die_area_um2,1.33549e+07
+triglav_rbn,excepted_endpoints,2473
+triglav_rbn,exceptions,36
+triglav_rbn,hold_slack_ns,0.034472
+triglav_rbn,max_delays_ns,94.444
+triglav_rbn,period_ns,11.111
+triglav_rbn,power_mw,83.0691
+triglav_rbn,setup_slack_ns,0.135815
+triglav_rbn,synth_cells,3535
+triglav_rbn,timed_endpoints,7449
+triglav_rbn,wire_length_um,477476

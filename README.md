@@ -22,7 +22,7 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-`rbn_core` is signed off: its whole sign-off run on the build of commit `b13367b` ends in SIGNOFF PASS (`runs/electrical_pass.rst`). The ECO rounds on the routed database now repair slew and capacitance on the extracted slow corner as well as timing, which cleared the 15 pins over Liberty's limits that the grid build (`runs/grid_pass.rst`) left. The top, built again on the partition's new views, passes its timing checks. Its whole run, started once the partition's had passed, had not finished when this was written: it had passed LVS and 24 other checks; it failed drop, since with the partition's 76.6 mW counted the top reads 2.43% on VDD_SW and 1.96% on VSS against 0.4%, and DRC on one marker (a TopMetal1 shape over 30 um wide without a slit, beside the partition's west edge). The top is not signed off; its drop, DRC and levels stand in `signoff/pending`.
+`rbn_core` is signed off: its whole sign-off run on the build of commit `b13367b` ends in SIGNOFF PASS (`runs/electrical_pass.rst`). The ECO rounds on the routed database now repair slew and capacitance on the extracted slow corner as well as timing, which cleared the 15 pins over Liberty's limits that the grid build (`runs/grid_pass.rst`) left. The top, built again on the partition's new views, was run whole once the partition had passed, and ends in SIGNOFF FAIL with 28 checks passed (timing, LVS, levels and goals among them). It fails drop, since with the partition's 76.6 mW counted the top reads 2.43% on VDD_SW and 1.96% on VSS against 0.4%, and DRC on one marker (a TopMetal1 shape over 30 um wide without a slit, beside the partition's west edge). The top is not signed off; its drop and DRC stand in `signoff/pending`.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
@@ -49,15 +49,15 @@ Figures below come from the build of commit `b13367b` (RTL of `72a23d9`) in `run
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches (99.1% and 98.3% before the 5 exclusions) | `signoff run --only coverage` |
 | Static IR drop, rbn_core | 1.2% of the supply at the workload | 0.67% on VDD_SW and 0.71% on VSS, from the plan's taps | `signoff run signoff/rbn_core.toml` |
-| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | **missed**: 2.43% on VDD_SW and 1.96% on VSS with the partition's power; 0.27% on VDD. Without the partition's power (a run in which its report was missing) VSS read 0.24% and VDD_SW 0 | `signoff run signoff/triglav_rbn.toml` (unfinished) |
+| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | **missed**: 2.43% on VDD_SW and 1.96% on VSS with the partition's power; 0.27% on VDD. Without the partition's power (a run in which its report was missing) VSS read 0.24% and VDD_SW 0 | `signoff run signoff/triglav_rbn.toml` |
 | DRC, rbn_core | clean | 0 markers in the front end, back end and wells; the kit's extra rules are left out at over 10,000 cells | `signoff run signoff/rbn_core.toml` |
 | LVS, rbn_core | clean | clean: 1,585,491 instances, 47,791 nets and 275 ports compared | `signoff run signoff/rbn_core.toml` |
-| DRC and LVS, triglav_rbn | clean | LVS clean (10 of 10, `rbn_core` a black box that its own run passed); DRC 1 marker, Slt.c.TM1 at (284.88, 889.99) um | `signoff run signoff/triglav_rbn.toml` (unfinished) |
+| DRC and LVS, triglav_rbn | clean | LVS clean (10 of 10, `rbn_core` a black box that its own run passed); DRC 1 marker, Slt.c.TM1 at (284.88, 889.99) um | `signoff run signoff/triglav_rbn.toml` |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
 - The top's drop misses its limit once the partition's power is counted: 2.43% on VDD_SW and 1.96% on VSS against 0.4%. Sign-off draws the partition's 76.6 mW, from the partition's own run, at a single node at its centre (u_core at 2717.7, 892.4 um), fed from the four VDD_SW taps on the south edge. The top's runs with `--only layout,timing`, on this build and the grid build, ran while the partition's report was being rewritten, so they counted no partition power and read VDD_SW 0 and VSS about 0.25%. Where the 29 mV of VDD_SW drop lies (the top's tap landings and the grid over the partition, or the node's connection) is not traced yet; the partition's own run, fed at the same taps, reads 0.67%.
-- The top has no finished whole sign-off run on this build. Its DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top needs the partition's whole run on the same GDS, which this build now has.
+- The top's DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top passes on the partition's whole run on the same GDS.
 - A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, finds two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on this build's top GDS, the same two as on the grid build, and none at the partition's edge (`runs/grid_pass.rst`, `runs/electrical_pass.rst`). Sign-off's antenna check passes them.
 - The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps.
 - The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On this build the second round buffered none.
