@@ -70,9 +70,9 @@ place-core: global-place-core
 # view takes the slow clock-to-output.
 views-core: place-core
 	$(call stage,rbn_core,views,place,\
-	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_CORNER=slow \
+	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=3_place VIEW_CORNER=slow \
 	    RUN_LOG_NAME_STEM=3_views_slow && \
-	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_CORNER=fast \
+	  $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=3_place VIEW_CORNER=fast \
 	    RUN_LOG_NAME_STEM=3_views_fast,\
 	  flow/scripts/write_views.tcl)
 

@@ -86,10 +86,10 @@ $(TYP_BANK_LIB): $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(notdir $(TYP_BANK_LIB)
 views-core-final: gds-core $(TYP_BANK_LIB)
 	$(call stage,rbn_core,views_final,gds,\
 	  for corner in slow typ fast; do \
-	    $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/backend/write_views.tcl VIEW_CORNER=$$corner \
+	    $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final VIEW_CORNER=$$corner \
 	      RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	  done,\
-	  flow/backend/write_views.tcl)
+	  flow/scripts/write_views.tcl)
 
 # TOP
 # The top's floorplan and placement are the main Makefile's (make place-top).

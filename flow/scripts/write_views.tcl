@@ -1,14 +1,15 @@
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
-# The flow's driving cells would count into every arc of the view, so the
-# view is written from a copy of the constraints without them.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
-set copy [open $::env(OBJECTS_DIR)/views_$corner.sdc w]
+# A driving cell on the clock port would count into every arc of the view,
+# so the view is written from a copy of the constraints without any.
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
+set copy [open $::env(OBJECTS_DIR)/views_${stage}_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $copy $line
@@ -16,13 +17,32 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
-read_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_sdc $::env(OBJECTS_DIR)/views_${stage}_$corner.sdc
+
+# PARASITICS
+# Placed views take estimated wires and ideal clocks. Final views take the
+# extraction with sign-off's scaling of capacitance (1.12 at the slow corner,
+# 0.88 at the fast one) and the built tree.
+if {$stage eq "3_place"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set views $::env(RESULTS_DIR)
+} else {
+  set_propagated_clock [all_clocks]
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set spef $::env(OBJECTS_DIR)/${stage}_$corner.spef
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/$stage.spef > $spef
+  if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+    error "No capacitance unit to scale in $stage.spef"
+  }
+  read_spef $spef
+  set views $::env(RESULTS_DIR)/final
+}
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+file mkdir $views
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+report_clock_latency

@@ -7,13 +7,28 @@ set block [ord::get_db_block]
 set partition_x [ord::microns_to_dbu $::core_x]
 set join_end [ord::microns_to_dbu $::join_x]
 set overlap [ord::microns_to_dbu 1.0]
+
+# The joined shape must stay under TopMetal1's 30 um width for slits, so the
+# shell's stripe gives up its west edge by what the gap adds.
+set master [[$block findInst u_core] getMaster]
+set first_stripe_end {}
+foreach mpin [[$master findMTerm VSS] getMPins] {
+  foreach pin_box [$mpin getGeometry] {
+    if {[[$pin_box getTechLayer] getName] eq "TopMetal1"
+        && ($first_stripe_end eq "" || [$pin_box xMax] < $first_stripe_end)} {
+      set first_stripe_end [$pin_box xMax]
+    }
+  }
+}
+set join_start [expr {$partition_x + $first_stripe_end - [ord::microns_to_dbu 29.9]}]
+
 set joined 0
 foreach swire [[$block findNet VSS] getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box xMax] != $join_end} {
       continue
     }
-    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] \
+    odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], $join_start)}] [$box yMin] \
       [expr {$partition_x + $overlap}] [$box yMax] STRIPE
     odb::dbSBox_destroy $box
     incr joined
@@ -29,7 +44,6 @@ if {$joined != 1} {
 # piece of the top's own TopMetal1 over the stripe, with a pin, so that the
 # top's grid, drop analysis and abstract have the taps.
 set layer [[ord::get_db_tech] findLayer TopMetal1]
-set master [[$block findInst u_core] getMaster]
 set half_width [ord::microns_to_dbu [expr {$::stripe_tm1_width / 2.0}]]
 set half_height [ord::microns_to_dbu 10.0]
 foreach {name type} {VDD_SW POWER VSS GROUND} {
