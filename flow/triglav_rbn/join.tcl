@@ -11,14 +11,16 @@ set overlap [ord::microns_to_dbu 1.0]
 # The joined shape must stay under TopMetal1's 30 um width for slits, so the
 # shell's stripe gives up its west edge by what the gap adds.
 set master [[$block findInst u_core] getMaster]
-set first_stripe_end {}
+set first_stripe_end 0
 foreach mpin [[$master findMTerm VSS] getMPins] {
   foreach pin_box [$mpin getGeometry] {
-    if {[[$pin_box getTechLayer] getName] eq "TopMetal1"
-        && ($first_stripe_end eq "" || [$pin_box xMax] < $first_stripe_end)} {
-      set first_stripe_end [$pin_box xMax]
+    if {[[$pin_box getTechLayer] getName] eq "TopMetal1" && [$pin_box xMin] <= $overlap} {
+      set first_stripe_end [expr {max($first_stripe_end, [$pin_box xMax])}]
     }
   }
+}
+if {$first_stripe_end == 0} {
+  error "found no VSS TopMetal1 stripe on the partition's west edge"
 }
 set join_start [expr {$partition_x + $first_stripe_end - [ord::microns_to_dbu 29.9]}]
 
