@@ -1719,6 +1719,35 @@ module triglav_rbn_tb;
     set_enable(1'b0);
     wait_idle(2000, "bist");
 
+    // second march on every bank, over the words that rebinning has written
+    u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'h000), 1'b1, 1'b1, seen);
+    u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'hFFF), 1'b1, 1'b1, seen);
+    repeat (20)
+      @(posedge tck);
+    u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'hFFF), 1'b1, 1'b0, seen);
+    for (int b = 0; b < BANKS; b++) begin
+      tdr = tdr_value(seen, b, 12'hFFF);
+      check(tdr[3:0] == 4'b0001, $sformatf("bist: bank %0d TDR %h early in the second march, expected running only",
+                                           b, tdr));
+    end
+    all_done = 1'b0;
+    polls = 0;
+    while (!all_done && polls < 60) begin
+      #(10us);
+      u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'hFFF), 1'b1, 1'b0, seen);
+      all_done = 1'b1;
+      for (int b = 0; b < BANKS; b++)
+        all_done &= (tdr_value(seen, b, 12'hFFF) & 16'h0003) == 16'h0002;
+      polls++;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      tdr = tdr_value(seen, b, 12'hFFF);
+      check(tdr[3:0] == 4'b0010, $sformatf("bist: bank %0d TDR %h after the second march, expected done without fail",
+                                           b, tdr));
+    end
+    u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'h000), 1'b1, 1'b1, seen);
+    wait_idle(200, "bist second march end");
+
     // power down waits for the shell SIB to close; bank 0's SIB is left open inside the core
     u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'h001, 12'h000), 1'b1, 1'b1, seen);
     write_ok(ADDR_CTRL, 32'd0);
