@@ -1589,6 +1589,8 @@ module triglav_rbn_tb;
     longint issued[3];
     longint done[3];
     int state;
+    int first;
+    int views_before;
     power_up("modes");
     geometry = rbn_geometry::random_tables(1, stimulus);
     load_tables(geometry);
@@ -1642,6 +1644,44 @@ module triglav_rbn_tb;
     check_switch(2, 1'b1, issued[2], done[2], "enter again");
     check(switch_reading.size() == 4, $sformatf("modes: %0d changes of source, expected 4", switch_reading.size()));
     check(views_seen >= 4, $sformatf("modes: only %0d views", views_seen));
+
+    // The writer stops at the first beat of readings 64 and 68, where the window reaches its
+    // high-water mark. Column 0 reads channel 6 of reading 64 in view 2 with full weight, and
+    // reading 68 is short, so the next reading's first beat waits at the core's input.
+    power_up("modes high water");
+    geometry = rbn_geometry::random_tables(15, stimulus);
+    geometry.view_off[0] = 4095;
+    geometry.chan_pos[0] = 1536 - geometry.focal_chan[0];
+    load_tables(geometry);
+    source_percent = 100;
+    set_enable(1'b1);
+    issued[0] = enable_start;
+    done[0] = enable_end;
+    first = accepted.size();
+    views_before = views_seen;
+    next_focal = 0;
+    queue_readings(64);
+    queue_reading(next_index, next_focal, READING_BEATS);
+    send_queue[$].data[1][33] = 1'b1;
+    queue_readings(3);
+    queue_reading(next_index, next_focal, 2);
+    queue_readings(2);
+
+    // ENABLE cleared while the first beat waits: that reading began first and stays with the core
+    wait_reading_beat(first + 69, 1, "modes high water");
+    repeat (200)
+      @(posedge core_clk);
+    check(!accepted[first + 69].complete, "modes: input not stopped at the high-water mark");
+    set_enable(1'b0);
+    issued[1] = enable_start;
+    done[1] = enable_end;
+    drain(40000, "modes high water");
+
+    check_switch(4, 1'b1, issued[0], done[0], "enter before the high-water mark");
+    check_switch(5, 1'b0, issued[1], done[1], "leave at the high-water mark");
+    check(switch_reading.size() == 6, $sformatf("modes: %0d changes of source, expected 6", switch_reading.size()));
+    check(views_seen == views_before + 3, $sformatf("modes: %0d views at the high-water mark, expected 3",
+                                                    views_seen - views_before));
   endtask
 
   // MEMORY BIST THROUGH THE 1687 SEGMENT
