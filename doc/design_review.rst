@@ -68,12 +68,12 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
      - moderate
      - A march started during rebinning corrupts banks that the window still marks complete, and the datasheet forbids any access in the cycle before and after ``A_BIST_EN`` changes.
      - A march starts only while rebinning is disabled and the core is idle. A finished march leaves the window empty.
-     - ``bist`` requests a march during rebinning and checks the refusal.
+     - ``bist`` requests a march during rebinning and checks the refusal, then marches again over the banks that rebinning has written.
    * - R12
      - moderate
      - Rebinning resumed after a long bypass run finds slots with readings thousands of readings old, or waits for ever for readings that never come.
      - Every entry to rebinning starts from an empty window. Leaving rebinning drops the views that can no longer complete.
-     - ``modes`` switches rebin, bypass and rebin in mid-stream.
+     - ``modes`` switches rebin, bypass and rebin in mid-stream, and leaves rebinning while the input waits at the high-water mark.
    * - R13
      - moderate
      - The SIB hold was forced from ``hclk`` while the TAP could be shifting through the open core segment, which shortens the path in mid Shift-DR.
