@@ -57,12 +57,20 @@ eco-core: route-core
 
 picture = run RUN_SCRIPT=$(CURDIR)/flow/backend/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
+# The typical bank view gets the same load limit fix as the other two.
+TYP_BANK_LIB = $(BUILD)/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(TYP_BANK_LIB): $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(notdir $(TYP_BANK_LIB))
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
 # Register clock pins still over the slew bound at the typical corner get a
 # buffer each, on the routed database.
 clock_sinks = run RUN_SCRIPT=$(CURDIR)/flow/backend/clock_sinks.tcl RUN_LOG_NAME_STEM=5_6_clock_sinks \
   ECO_SPEF=$(call eco_spef,$(1),5_route)
 
-sinks-core: eco-core
+sinks-core: eco-core $(TYP_BANK_LIB)
 	$(call stage,rbn_core,sinks,eco,$(CORE) $(call clock_sinks,rbn_core),flow/backend/clock_sinks.tcl flow/backend/eco_procs.tcl)
 
 gds-core: sinks-core
@@ -71,14 +79,6 @@ gds-core: sinks-core
 
 picture-core: gds-core
 	$(call stage,rbn_core,picture,gds,$(CORE) $(picture),flow/backend/picture.tcl)
-
-# The typical bank view gets the same load limit fix as the other two.
-TYP_BANK_LIB = $(BUILD)/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
-
-$(TYP_BANK_LIB): $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(notdir $(TYP_BANK_LIB))
-	@mkdir -p $(dir $@)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
-	grep -q 'max_capacitance  : "0.064"' $@
 
 # Each timing view is written in a session with its corner alone, or the fast
 # view takes the slow clock-to-output. They go to final/, which the top's
