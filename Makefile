@@ -291,6 +291,31 @@ flat-timing-bad:
 	test "$$(grep -c '^FAIL' $(FLAT_BAD)/run/func_on_slow/flat_timing.log)" = 1
 	grep -q '^FAIL annotation: ' $(FLAT_BAD)/run/func_on_slow/flat_timing.log
 
+# TOP DROP
+# Sign-off joins the partition's whole current to the middle of each of its
+# pin shapes, so its drop at the top runs along the partition's own stripes,
+# which the partition's run measures. This check gives the drop in the top's
+# own metal, with the partition's current drawn at its own taps, beside the
+# partition's drop from its run. It reads sign-off's power of each instance.
+.PHONY: ir-levels ir-levels-bad
+IR_LOGS = build/own/ir_levels
+IR_POWER ?= build/signoff/triglav_rbn/power/instances.tsv
+ir_levels = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 scripts/ir_levels.tcl
+
+ir-levels:
+	@mkdir -p $(IR_LOGS)
+	@IR_POWER=$(IR_POWER) IR_OUT=$(IR_LOGS)/clean $(ir_levels) > $(IR_LOGS)/clean.log 2>&1; status=$$?; \
+	grep '^PASS \|^FAIL \|^shell ' $(IR_LOGS)/clean.log; exit $$status
+
+# Five times the shell's power must break the top's limit on VDD and VSS.
+ir-levels-bad:
+	@mkdir -p $(IR_LOGS)
+	awk -f tests/cases/power_times_five.awk $(IR_POWER) > $(IR_LOGS)/power_times_five.tsv
+	! cmp -s $(IR_POWER) $(IR_LOGS)/power_times_five.tsv
+	! IR_POWER=$(IR_LOGS)/power_times_five.tsv IR_OUT=$(IR_LOGS)/bad $(ir_levels) > $(IR_LOGS)/bad.log 2>&1
+	grep '^FAIL VDD ' $(IR_LOGS)/bad.log
+	grep '^FAIL VSS ' $(IR_LOGS)/bad.log
+
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command and
 # our own checks on the final databases. It takes hours and runs outside CI.
@@ -331,4 +356,5 @@ own-checks:
 	$(MAKE) --no-print-directory power-sim CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory ir-levels || status=1; \
 	exit $$status

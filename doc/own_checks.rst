@@ -210,3 +210,24 @@ What it leaves out:
 - The function of an enable's cone. Its sources are checked, so an AND in place of the OR would pass.
 - Buffers and clamp gates are found by the names of their masters. A clamp gate that the flow replaced by another function, or a buffer built from two inverters, fails the check and must be looked at.
 - Inside ``rbn_core``, the path from an output pin back to its register, and the supply of each clamp gate's row. Every cell of the top is on VDD by construction.
+
+Drop at the top
+---------------
+
+::
+
+    make ir-levels [IR_POWER=...]
+    make ir-levels-bad
+
+The requirements share the drop limit between the levels, 1.2% for ``rbn_core`` and 0.4% for ``triglav_rbn`` at the workload's power, since their drops add. The partition's own run measures its drop from the chip's taps, which land straight on its TopMetal1 stripes, to every cell. At the top, sign-off takes the partition's power from that run and draws all of it at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (``write_pg_spice`` of the top shows it). The current of each VDD_SW tap then runs half the partition's height along the one stripe that the tap lands on, and the top's figure is mostly the partition's own stripes, at a current that the partition never draws there. That figure stands in ``signoff/pending`` as a ``tool:`` row.
+
+``scripts/ir_levels.tcl`` gives the drop in the top's own metal. It runs in a plain OpenROAD session on the top's ``6_final.odb``, sets each instance's power from sign-off's power table of the top (``power/instances.tsv``) and the partition's to zero, and runs ``analyze_power_grid`` on VDD, VSS and VDD_SW. Each net is fed at 10 um squares on the taps of ``flow/triglav_rbn/power_sources.toml``, which become its only pins. A partition current of zero is the same as drawing it at its own taps, where the top's metal is only the landing over its stripe. The script reads the worst drop over every instance terminal, prints it beside the partition's drop from its own whole run, and passes when the top's drop is within ``ir_drop_pct`` of ``signoff/triglav_rbn.limits.toml`` on each net and the partition's run passed. A missing file, an unparsed line or a net without nodes fails.
+
+Two settings matter. The flow's ``set_layer_rc`` leaves its own layer resistances in the database (1.37 ohm per square on Metal1 against the kit's 0.135), so the script sets every layer's resistance from the kit's technology LEF. The session loads no Liberty, since with the typical Liberty loaded ``analyze_power_grid`` drew current beyond the powers that were set: VDD read 0.41% with every instance at zero power and 0.67% with the table, against 0.27% without Liberty.
+
+``make ir-levels-bad`` multiplies every instance's power by five (``tests/cases/power_times_five.awk``) and must fail VDD and VSS.
+
+What it leaves out:
+
+- Current that the join at the partition's west edge carries between the levels' VSS. The partition's run feeds VSS at its four north taps alone, and the shell's VSS tap is counted for the shell alone. The plan puts a tap of each rail over the shell so that little current crosses there.
+- Current density, which sign-off does not judge either.
