@@ -113,7 +113,7 @@ foreach item [dict get $report checks ir items] {
   if {![regexp {^drop/(.+)$} [dict get $item name] -> net]} {
     continue
   }
-  if {![regexp {([0-9.]+)%} [dict get $item text] -> value]} {
+  if {![regexp {([0-9.]+)\s*%} [dict get $item text] -> value]} {
     fail "no drop in the partition's item [dict get $item name]: [dict get $item text]"
   }
   dict set core_drop $net $value
