@@ -47,3 +47,31 @@ Check               Result
 ``power-sim``       PASS, the bypass and the first view (1,536 beats) equal the reference model, 261 s
                     in Icarus
 =================== ====================================================================================
+
+Whole run of the partition
+--------------------------
+
+``signoff run signoff/rbn_core.toml -j 7 --record`` ran whole in 95 minutes, beside the top's build and own checks, and ended ``SIGNOFF PASS rbn_core: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``. ``runs/signoff.csv`` came out unchanged.
+
+=================== ==============================================================
+Check               rbn_core
+=================== ==============================================================
+slack               57 of 57; setup at slow +0.015 ns in every mode (``reg_busy``
+                    port budget), hold +0.038 ns at slow and +0.029 ns at fast
+electrical          28 of 28; worst slew at slow 0.549 of 0.595 ns on
+                    ``g_bank[9]`` ``A_ADDR[9]``, worst load 273.8 of 300 fF
+clocks              24 of 24, worst clock pin slew 89.0 ps
+ir                  VDD_SW 0.67%, VSS 0.71% (at most 1.2%)
+power               76.60 mW at typical on the workload
+drc                 0 markers, 590 rules of the kit's deck
+lvs                 10 of 10; 1,585,491 instances, 47,791 nets and 275 ports
+gatesim             24 of 24, with the new ``bist`` and ``modes`` stimulus
+mutants             28 of 30 and 18 of 20 (27 and 17 on the earlier bench)
+coverage            100% of 775 lines and 289 branches, 5 exclusions
+placement, grid     pass; 47,298 cells, 926,643 um2
+=================== ==============================================================
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_TOP_OUT=build/signoff_top_par`` read the top's netlist and parasitics from ``signoff run signoff/triglav_rbn.toml --only parasitics --out build/signoff_top_par`` and the partition's from its whole run. It passed in every mode: setup +0.062 ns at slow (``func_on``, ``mbist``), hold +0.029 ns at fast, and no pin over Liberty's capacitance, slew or fanout limits, as on the earlier build.

@@ -18,6 +18,7 @@ grid_pass          rbn_core    sign-off     +0.072   0.000    +0.029 0        0 
 grid_pass          triglav_rbn sign-off     +0.227   0.000    +0.018 0        not run      95,298
 electrical_pass    rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
+clean_rebuild      rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -33,4 +34,5 @@ Records:
 - ``freeze_pass.rst``: both levels in the freeze outline, the ECO round on sign-off's capacitance, and the grid faults of the partition.
 - ``grid_pass.rst``: the partition's grid redrawn between the rails, the partition's whole sign-off runs, and the clock pin buffer stage.
 - ``electrical_pass.rst``: slew and capacitance repaired in the ECO rounds, the partition's whole run that passes, and the top's whole run, which fails drop and DRC.
+- ``clean_rebuild.rst``: both levels rebuilt from an empty build folder, the partition's whole run that passes again, the slit at the shell's joined VSS stripe, and the top's drop traced to sign-off's model of the partition.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
