@@ -19,6 +19,7 @@ grid_pass          triglav_rbn sign-off     +0.227   0.000    +0.018 0        no
 electrical_pass    rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
 clean_rebuild      rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
+clean_rebuild      triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:

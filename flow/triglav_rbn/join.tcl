@@ -1,28 +1,30 @@
 uplevel #0 [list source [file join [file dirname [info script]] .. outline.tcl]]
 
-# The shell's last VSS stripe is widened across the gap and 1 um onto the
-# partition's first TopMetal1 stripe, so that the shell's VSS and the
-# partition's VSS are one piece of metal.
+# The shell's last VSS stripe is joined to the partition's first TopMetal1
+# stripe, which is VSS, by bridges across the gap. One piece of metal over
+# the whole height would be 30.08 um wide, over the 30 um above which the kit
+# asks for slits, and the bridges are too short for that rule.
 set block [ord::get_db_block]
 set partition_x [ord::microns_to_dbu $::core_x]
 set join_end [ord::microns_to_dbu $::join_x]
 set overlap [ord::microns_to_dbu 1.0]
+set bridge_height [ord::microns_to_dbu 20.0]
+set bridge_pitch [ord::microns_to_dbu 60.0]
 
-# The joined shape must stay under TopMetal1's 30 um width for slits, so the
-# shell's stripe gives up its west edge by what the gap adds.
 set master [[$block findInst u_core] getMaster]
-set first_stripe_end 0
+set first_stripe {}
 foreach mpin [[$master findMTerm VSS] getMPins] {
   foreach pin_box [$mpin getGeometry] {
-    if {[[$pin_box getTechLayer] getName] eq "TopMetal1" && [$pin_box xMin] <= $overlap} {
-      set first_stripe_end [expr {max($first_stripe_end, [$pin_box xMax])}]
+    if {[[$pin_box getTechLayer] getName] eq "TopMetal1" && [$pin_box xMin] == 0
+        && [$pin_box xMax] >= $overlap} {
+      set first_stripe [list [$pin_box yMin] [$pin_box yMax]]
     }
   }
 }
-if {$first_stripe_end == 0} {
+if {$first_stripe eq ""} {
   error "found no VSS TopMetal1 stripe on the partition's west edge"
 }
-set join_start [expr {$partition_x + $first_stripe_end - [ord::microns_to_dbu 29.9]}]
+lassign $first_stripe stripe_bottom stripe_top
 
 set joined 0
 foreach swire [[$block findNet VSS] getSWires] {
@@ -30,14 +32,18 @@ foreach swire [[$block findNet VSS] getSWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box xMax] != $join_end} {
       continue
     }
-    odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], $join_start)}] [$box yMin] \
-      [expr {$partition_x + $overlap}] [$box yMax] STRIPE
-    odb::dbSBox_destroy $box
-    incr joined
+    set layer [$box getTechLayer]
+    set bottom [expr {max([$box yMin], $stripe_bottom)}]
+    set top [expr {min([$box yMax], $stripe_top)}]
+    for {set y [expr {$bottom + $bridge_height}]} {$y + 2 * $bridge_height <= $top} {incr y $bridge_pitch} {
+      odb::dbSBox_create $swire $layer $join_end $y [expr {$partition_x + $overlap}] \
+        [expr {$y + $bridge_height}] STRIPE
+      incr joined
+    }
   }
 }
-if {$joined != 1} {
-  error "found $joined VSS stripes ending at the shell's edge, expected 1"
+if {$joined < 10} {
+  error "found $joined bridges from the shell's VSS stripe to the partition, expected at least 10"
 }
 
 # PARTITION TAPS

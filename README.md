@@ -22,13 +22,13 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-`rbn_core` is signed off: both levels were rebuilt from the committed files into an empty build folder (`runs/clean_rebuild.rst`), and the partition's whole sign-off run on that build ends in SIGNOFF PASS with the same figures as the build of `runs/electrical_pass.rst`. The top's whole run on the rebuild had not finished when this was written. Its last finished whole run, on the earlier build, failed drop and DRC. The DRC marker (a TopMetal1 shape 30.08 um wide beside the partition's west edge) is removed in this build by narrowing the shell's joined VSS stripe. The drop stands in `signoff/pending` as a `tool:` row: sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. `make ir-levels` gives the top's own drop in its place (0.27% on VDD, 0.24% on VSS, 0 on VDD_SW against 0.4%).
+`rbn_core` is signed off: both levels were rebuilt from the committed files into an empty build folder (`runs/clean_rebuild.rst`), and the partition's whole sign-off run on that build ends in SIGNOFF PASS with the same figures as the build of `runs/electrical_pass.rst`. The top's whole run on the rebuild ends in SIGNOFF FAIL with 28 checks passed (timing, LVS, levels and goals among them), DRC failed and drop open. The DRC marker is a TopMetal1 shape 30.08 um wide beside the partition's west edge, over the 30 um above which the kit asks for slits. Narrowing the shell's joined VSS stripe left its pin and vias at the old width, so the flow now joins the stripes by short bridges instead. That join was checked on the top's floorplan only, and the top has not been built or run with it. The drop stands in `signoff/pending` as a `tool:` row: sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. `make ir-levels` gives the top's own drop in its place (0.27% on VDD, 0.24% on VSS, 0 on VDD_SW against 0.4%).
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
 The outline comes from the routed cell area of the first pass (`runs/first_pass.rst`): 85,271 um2 in the shell and 926,346 um2 in the partition without fill, with 5,899,603 um2 of SRAMs, 6,911,220 um2 in all. At 52% this needs 13,290,808 um2 of top-level core. `flow/outline.tcl` takes 471 partition rows from a 4:1 strip and the width that gives the top's core that area. The die is 7,336.32 x 1,820.38 um (13.355 mm2) and `rbn_core` 7,046.40 x 1,780.38 um.
 
-Figures of `rbn_core` below come from the rebuild from an empty build folder (`runs/clean_rebuild.rst`, RTL of `72a23d9`), which repeats those of the build of commit `b13367b` (`runs/electrical_pass.rst`). Figures of `triglav_rbn` come from the earlier build unless the row says otherwise.
+Figures of `rbn_core` below come from the rebuild from an empty build folder (`runs/clean_rebuild.rst`, RTL of `72a23d9`), which repeats those of the build of commit `b13367b` (`runs/electrical_pass.rst`). Figures of `triglav_rbn` come from the same rebuild.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -40,11 +40,11 @@ Figures of `rbn_core` below come from the rebuild from an empty build folder (`r
 | Setup at slow, rbn_core | 0 ns | +0.015 ns in every mode, on the `reg_busy` output's port budget; +0.062 ns register to register (57 of 57 slack items) | `signoff run signoff/rbn_core.toml` |
 | Hold, rbn_core | 0 ns | +0.029 ns at fast, +0.038 ns at slow | `signoff run signoff/rbn_core.toml` |
 | Slew, capacitance and fanout, rbn_core | Liberty's limits | 0 pins over in every mode and corner; at slow the worst slew is 0.549 ns of 0.595 ns (a bank address pin) and the worst load 273.8 of 300 fF | `signoff run signoff/rbn_core.toml` |
-| Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.136 ns at slow, hold +0.034 ns at fast | `signoff run --only layout,timing` |
+| Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.136 ns at slow, hold +0.034 ns at fast | `signoff run signoff/triglav_rbn.toml` |
 | Flat timing, both levels | 0 ns | met in every mode on the rebuild: setup +0.062 ns at slow, hold +0.029 ns at fast; no pin over Liberty's capacitance, slew or fanout limits | `make flat-timing FLAT_TOP_OUT=build/signoff_top_par` |
 | Utilization | 52% | 52.13% in the freeze outline | `make check-layout` |
 | Pin sides and clamps | plan | 0 of 561 pins off their edge, 128 of 128 outputs clamped | `make check-layout` |
-| Mutants caught, triglav_rbn | 85% all, 70% control | 28 of 30, 16 of 20 | `signoff run --only bench,coverage,mutants` |
+| Mutants caught, triglav_rbn | 85% all, 70% control | 28 of 30, 16 of 20 | `signoff run signoff/triglav_rbn.toml` |
 | Mutants caught, rbn_core | 85% all, 70% control | 28 of 30, 18 of 20 | `signoff run signoff/rbn_core.toml` |
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches, with 5 exclusions | `signoff run signoff/rbn_core.toml` |
@@ -52,10 +52,11 @@ Figures of `rbn_core` below come from the rebuild from an empty build folder (`r
 | Static IR drop, triglav_rbn | 0.4% of the supply at the workload | sign-off: 2.43% on VDD_SW and 1.96% on VSS, with the partition's power at one node (a `tool:` row), 0.27% on VDD. The top's own metal with the partition's current at its taps, on the rebuild: 0.27% on VDD, 0.24% on VSS, 0 on VDD_SW | `signoff run signoff/triglav_rbn.toml`, `make ir-levels` |
 | DRC, rbn_core | clean | 0 markers in the front end, back end and wells; the kit's extra rules are left out at over 10,000 cells | `signoff run signoff/rbn_core.toml` |
 | LVS, rbn_core | clean | clean: 1,585,491 instances, 47,791 nets and 275 ports compared | `signoff run signoff/rbn_core.toml` |
-| DRC and LVS, triglav_rbn | clean | LVS clean (10 of 10, `rbn_core` a black box that its own run passed); DRC 1 marker, Slt.c.TM1 at (284.88, 889.99) um | `signoff run signoff/triglav_rbn.toml` |
+| DRC and LVS, triglav_rbn | clean | LVS clean (10 of 10, `rbn_core` a black box that its own run passed); **DRC 1 marker**, Slt.c.TM1 at (284.88, 889.99) um, which the bridged join (not yet built) is meant to remove | `signoff run signoff/triglav_rbn.toml` |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
+- The top's DRC marker Slt.c.TM1 (`signoff/pending`): the flow's bridged join of the shell's and the partition's VSS stripes (`flow/triglav_rbn/join.tcl`) has been checked on the top's floorplan and in KLayout's sizing of its boxes, but the top has not been built to GDS or run with it. Its row must go before the next whole run of the top, since a passing item under a pending row fails.
 - Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports. That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows, and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
 - The top's DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top passes on the partition's whole run on the same GDS.
 - A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, finds two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on the top GDS of the build of `runs/electrical_pass.rst`, the same two as on the grid build, and none at the partition's edge (`runs/grid_pass.rst`, `runs/electrical_pass.rst`). Sign-off's antenna check passes them. The deck was not run on the rebuild, whose partition layout repeats that build's stage by stage.
