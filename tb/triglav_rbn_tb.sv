@@ -1684,14 +1684,30 @@ module triglav_rbn_tb;
                                                     views_seen - views_before));
   endtask
 
+  // MARCH POLL
+  // Every bank's TDR is captured each 10 us, at most 60 times, until the bits
+  // of the mask read done alone in every bank.
+  task automatic wait_marches(input logic [15:0] mask, output path_t seen);
+    bit all_done;
+    int polls;
+    all_done = 1'b0;
+    polls = 0;
+    while (!all_done && polls < 60) begin
+      #(10us);
+      u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'hFFF), 1'b1, 1'b0, seen);
+      all_done = 1'b1;
+      for (int b = 0; b < BANKS; b++)
+        all_done &= (tdr_value(seen, b, 12'hFFF) & mask) == 16'h0002;
+      polls++;
+    end
+  endtask
+
   // MEMORY BIST THROUGH THE 1687 SEGMENT
   task automatic test_bist();
     path_t seen;
     int length;
     logic [15:0] tdr;
     logic [31:0] status;
-    bit all_done;
-    int polls;
     int state;
     real march_start;
     power_up("bist");
@@ -1723,17 +1739,8 @@ module triglav_rbn_tb;
     expect_read(ADDR_CORE_STATUS, 32'h1, 32'h0, "ENABLE during a march");
     expect_read(ADDR_CORE_ERROR, 32'h8, 32'h8, "CORE_ERROR.REFUSED during a march");
     write_ok(ADDR_CORE_ERROR, 32'hF);
-    all_done = 1'b0;
-    polls = 0;
     march_start = $realtime;
-    while (!all_done && polls < 60) begin
-      #(10us);
-      u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'hFFF), 1'b1, 1'b0, seen);
-      all_done = 1'b1;
-      for (int b = 0; b < BANKS; b++)
-        all_done &= (tdr_value(seen, b, 12'hFFF) & 16'h000F) == 16'h0002;
-      polls++;
-    end
+    wait_marches(16'h000F, seen);
     $display("FIGURE bist_march_us %0.0f", ($realtime - march_start) / 1000.0);
     for (int b = 0; b < BANKS; b++) begin
       tdr = tdr_value(seen, b, 12'hFFF);
@@ -1770,16 +1777,7 @@ module triglav_rbn_tb;
       check(tdr[3:0] == 4'b0001, $sformatf("bist: bank %0d TDR %h early in the second march, expected running only",
                                            b, tdr));
     end
-    all_done = 1'b0;
-    polls = 0;
-    while (!all_done && polls < 60) begin
-      #(10us);
-      u_ijtag.scan(205, path_bits(1'b1, 12'hFFF, 12'hFFF, 12'hFFF), 1'b1, 1'b0, seen);
-      all_done = 1'b1;
-      for (int b = 0; b < BANKS; b++)
-        all_done &= (tdr_value(seen, b, 12'hFFF) & 16'h0003) == 16'h0002;
-      polls++;
-    end
+    wait_marches(16'h0003, seen);
     for (int b = 0; b < BANKS; b++) begin
       tdr = tdr_value(seen, b, 12'hFFF);
       check(tdr[3:0] == 4'b0010, $sformatf("bist: bank %0d TDR %h after the second march, expected done without fail",
