@@ -7,7 +7,7 @@ Both levels were built again from the committed files into an empty build folder
 - The shell's last VSS stripe on TopMetal1 gave up 0.18 um of its west edge (``flow/triglav_rbn/join.tcl``), meant to make the shape it forms with the partition's first stripe 29.90 um wide, under the 30 um above which the kit asks for slits (Slt.c.TM1). The last whole run of the top had one marker there, on a shape 30.08 um wide. It did not remove the marker (see below), and the join has since been redrawn.
 - The clock pin buffer stage asks for the typical bank view it reads. The rebuild stopped there once, since only the final views had asked for that file before, and went on from the stage after the change.
 
-The bench gained a second march over the banks that rebinning has written (``bist``) and a leave of rebinning while the input waits at the high-water mark (``modes``). They catch four mutants that had survived.
+The bench gained a second march over the banks that rebinning has written (``bist``) and a leave of rebinning while the input waits at the high-water mark (``modes``). They catch four mutants that had survived. After both whole runs, the two march polls of the ``bist`` run were made one task with no change in what they drive or check. The whole runs used the bench before that change, and CI runs bench, coverage and mutants on it.
 
 Flow
 ----
