@@ -316,6 +316,26 @@ ir-levels-bad:
 	grep '^FAIL VDD ' $(IR_LOGS)/bad.log
 	grep '^FAIL VSS ' $(IR_LOGS)/bad.log
 
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with a diode counted only from the metal step that
+# joins it to the gate, run on the top's GDS, which holds the partition's
+# layout too. It takes about an hour on one thread.
+.PHONY: antenna-strict antenna-strict-bad
+ANTENNA_GDS ?= $(call results,triglav_rbn)/6_final.gds
+ANTENNA_TOPCELL ?= triglav_rbn
+ANTENNA_OUT ?= build/own/antenna
+
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOPCELL) $(ANTENNA_OUT)
+
+# Run after antenna-strict: its markers raised by a quarter must fail.
+antenna-strict-bad:
+	awk -f tests/cases/antenna_ratio_raised.awk $(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/raised.lyrdb
+	! cmp -s $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/raised.lyrdb
+	! python3 scripts/antenna_report.py $(ANTENNA_OUT)/raised.lyrdb > $(ANTENNA_OUT)/raised.txt
+	grep '^FAIL gate ' $(ANTENNA_OUT)/raised.txt
+	grep -q '^FAIL antenna: ' $(ANTENNA_OUT)/raised.txt
+
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command and
 # our own checks on the final databases. It takes hours and runs outside CI.
@@ -357,4 +377,5 @@ own-checks:
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory ir-levels || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
