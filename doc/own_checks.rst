@@ -231,3 +231,16 @@ What it leaves out:
 
 - Current that the join at the partition's west edge carries between the levels' VSS. The partition's run feeds VSS at its four north taps alone, and the shell's VSS tap is counted for the shell alone. The plan puts a tap of each rail over the shell so that little current crosses there.
 - Current density, which sign-off does not judge either.
+
+Stricter antenna deck
+---------------------
+
+::
+
+    make antenna-strict [ANTENNA_GDS=... ANTENNA_TOPCELL=...]
+    make antenna-strict-bad
+
+The kit's antenna deck credits a protection diode to a gate's net at every metal step once any metal joins them, so a gate whose lower metal is charged before a higher metal reaches the diode passes. Sign-off's antenna check passes those too. ``scripts/antenna_strict.sh`` copies the kit's deck with three edits: the diode flag is 0 on every net, each metal and via step's ratio counts as 0 where that step's wires already join a diode of more than 0.16 um2 to the gate, and the deck's folder is named. It stops when an edit is not made exactly once, since the kit's deck would then have changed. KLayout runs the copy on the top's GDS, which holds the partition's layout as well, on one thread.
+
+``scripts/antenna_report.py`` reads the report. A gate over the limit of a cumulative metal rule without a diode (``Ant.b``, 200) stands up to 1.1 times that limit, the margin that the sign-off command's notes on this kit allow for this deck, and is listed with its ratio and the lowest metal over the limit. A higher ratio, a marker of any other rule, a report that lacks one of the deck's 31 rules, or a marker without its ratio fails. ``make antenna-strict-bad`` raises every value of every marker by a quarter (``tests/cases/antenna_ratio_raised.awk``) and must fail; it needs a report with at least one marker.
+

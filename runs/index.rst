@@ -20,6 +20,7 @@ electrical_pass    rbn_core    sign-off     +0.015   0.000    +0.029 0        0 
 electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
 clean_rebuild      rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 clean_rebuild      triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
+top_join           triglav_rbn sign-off     +0.136   0.000    +0.034 0        0            94,106
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -36,4 +37,5 @@ Records:
 - ``grid_pass.rst``: the partition's grid redrawn between the rails, the partition's whole sign-off runs, and the clock pin buffer stage.
 - ``electrical_pass.rst``: slew and capacitance repaired in the ECO rounds, the partition's whole run that passes, and the top's whole run, which fails drop and DRC.
 - ``clean_rebuild.rst``: both levels rebuilt from an empty build folder, the partition's whole run that passes again, the slit at the shell's joined VSS stripe, and the top's drop traced to sign-off's model of the partition.
+- ``top_join.rst``: the top built again with the shell's VSS stripe joined to the partition's by bridges, its whole run (DRC clean, drop open under the tool rows), the own checks and flat timing on that build.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.

@@ -41,11 +41,11 @@ triglav_rbn,core_area_um2,1.32746e+07
 triglav_rbn,die_area_um2,1.33549e+07
 triglav_rbn,excepted_endpoints,2473
 triglav_rbn,exceptions,36
-triglav_rbn,hold_slack_ns,0.034472
+triglav_rbn,hold_slack_ns,0.033951
 triglav_rbn,max_delays_ns,94.444
 triglav_rbn,period_ns,11.111
-triglav_rbn,power_mw,83.0691
+triglav_rbn,power_mw,83.0689
 triglav_rbn,setup_slack_ns,0.135815
 triglav_rbn,synth_cells,3535
 triglav_rbn,timed_endpoints,7449
-triglav_rbn,wire_length_um,477476
+triglav_rbn,wire_length_um,477473

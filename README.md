@@ -12,7 +12,7 @@ The flying-focal-spot rebinner of a CT acquisition processor. It takes the readi
 
 It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took about 21 minutes on this machine (15 cores).
 
-Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), and the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` and `make ir-levels`, each with a `-bad` target that must fail.
+Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), and the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` and `make ir-levels`, each with a `-bad` target that must fail, and `make antenna-strict` (about an hour on the top's GDS).
 
 `make signoff` rebuilds both levels from the committed files to GDS (`make place-core`, `make -f flow/backend.mk core`, `make place-top`, `make -f flow/backend.mk top`), runs the sign-off command at each level and then the own checks. It takes several hours and runs outside CI. Run it at 8 threads (`NUM_CORES=8`), since the thread count is part of each stage's key.
 
@@ -22,13 +22,13 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Status
 
-`rbn_core` is signed off: both levels were rebuilt from the committed files into an empty build folder (`runs/clean_rebuild.rst`), and the partition's whole sign-off run on that build ends in SIGNOFF PASS with the same figures as the build of `runs/electrical_pass.rst`. The top's whole run on the rebuild ends in SIGNOFF FAIL with 28 checks passed (timing, LVS, levels and goals among them), DRC failed and drop open. The DRC marker is a TopMetal1 shape 30.08 um wide beside the partition's west edge, over the 30 um above which the kit asks for slits. Narrowing the shell's joined VSS stripe left its pin and vias at the old width, so the flow now joins the stripes by short bridges instead. That join was checked on the top's floorplan only, and the top has not been built or run with it. The drop stands in `signoff/pending` as a `tool:` row: sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. `make ir-levels` gives the top's own drop in its place (0.27% on VDD, 0.24% on VSS, 0 on VDD_SW against 0.4%).
+`rbn_core` is signed off: both levels were rebuilt from the committed files into an empty build folder (`runs/clean_rebuild.rst`), and the partition's whole sign-off run on that build ends in SIGNOFF PASS with the same figures as the build of `runs/electrical_pass.rst`. The top, rebuilt with the shell's VSS stripe joined to the partition's by TopMetal1 bridges (`runs/top_join.rst`), ends its whole run in SIGNOFF OPEN: 29 checks passed, DRC and LVS among them, and only the drop open. It is not signed off. The drop on VDD_SW and VSS stands in `signoff/pending` as two `tool:` rows: sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. `make ir-levels` gives the top's own drop in its place (0.27% on VDD, 0.22% on VSS, 0 on VDD_SW against 0.4%).
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
 The outline comes from the routed cell area of the first pass (`runs/first_pass.rst`): 85,271 um2 in the shell and 926,346 um2 in the partition without fill, with 5,899,603 um2 of SRAMs, 6,911,220 um2 in all. At 52% this needs 13,290,808 um2 of top-level core. `flow/outline.tcl` takes 471 partition rows from a 4:1 strip and the width that gives the top's core that area. The die is 7,336.32 x 1,820.38 um (13.355 mm2) and `rbn_core` 7,046.40 x 1,780.38 um.
 
-Figures of `rbn_core` below come from the rebuild from an empty build folder (`runs/clean_rebuild.rst`, RTL of `72a23d9`), which repeats those of the build of commit `b13367b` (`runs/electrical_pass.rst`). Figures of `triglav_rbn` come from the same rebuild.
+Figures of `rbn_core` below come from the rebuild from an empty build folder (`runs/clean_rebuild.rst`, RTL of `72a23d9`), which repeats those of the build of commit `b13367b` (`runs/electrical_pass.rst`). Figures of `triglav_rbn` and of the own checks come from the top built again on that partition with the bridged join (`runs/top_join.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Figures of `rbn_core` below come from the rebuild from an empty build folder (`r
 | Hold, rbn_core | 0 ns | +0.029 ns at fast, +0.038 ns at slow | `signoff run signoff/rbn_core.toml` |
 | Slew, capacitance and fanout, rbn_core | Liberty's limits | 0 pins over in every mode and corner; at slow the worst slew is 0.549 ns of 0.595 ns (a bank address pin) and the worst load 273.8 of 300 fF | `signoff run signoff/rbn_core.toml` |
 | Setup and hold, triglav_rbn | 0 ns | met in every mode and corner (78 of 78 items): setup +0.136 ns at slow, hold +0.034 ns at fast | `signoff run signoff/triglav_rbn.toml` |
-| Flat timing, both levels | 0 ns | met in every mode on the rebuild: setup +0.062 ns at slow, hold +0.029 ns at fast; no pin over Liberty's capacitance, slew or fanout limits | `make flat-timing FLAT_TOP_OUT=build/signoff_top_par` |
+| Flat timing, both levels | 0 ns | met in every mode: setup +0.062 ns at slow, hold +0.029 ns at fast; no pin over Liberty's capacitance, slew or fanout limits | `make flat-timing` |
 | Utilization | 52% | 52.13% in the freeze outline | `make check-layout` |
 | Pin sides and clamps | plan | 0 of 561 pins off their edge, 128 of 128 outputs clamped | `make check-layout` |
 | Mutants caught, triglav_rbn | 85% all, 70% control | 28 of 30, 16 of 20 | `signoff run signoff/triglav_rbn.toml` |
@@ -49,17 +49,16 @@ Figures of `rbn_core` below come from the rebuild from an empty build folder (`r
 | Line and branch coverage, triglav_rbn | 90% lines, 90% branches | 100% of 1,014 lines, 100% of 410 branches (99.3% and 98.8% before the 5 exclusions) | `signoff run --only coverage` |
 | Line and branch coverage, rbn_core | 90% lines, 90% branches | 100% of 775 lines, 100% of 289 branches, with 5 exclusions | `signoff run signoff/rbn_core.toml` |
 | Static IR drop, rbn_core | 1.2% of the supply at the workload | 0.67% on VDD_SW and 0.71% on VSS, from the plan's taps | `signoff run signoff/rbn_core.toml` |
-| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | sign-off: 2.43% on VDD_SW and 1.96% on VSS, with the partition's power at one node (a `tool:` row), 0.27% on VDD. The top's own metal with the partition's current at its taps, on the rebuild: 0.27% on VDD, 0.24% on VSS, 0 on VDD_SW | `signoff run signoff/triglav_rbn.toml`, `make ir-levels` |
+| Static IR drop, triglav_rbn | 0.4% of the supply at the workload | sign-off: 2.43% on VDD_SW and 1.64% on VSS, with the partition's power at one node (two `tool:` rows), 0.27% on VDD. The top's own metal with the partition's current at its taps: 0.27% on VDD, 0.22% on VSS, 0 on VDD_SW | `signoff run signoff/triglav_rbn.toml`, `make ir-levels` |
 | DRC, rbn_core | clean | 0 markers in the front end, back end and wells; the kit's extra rules are left out at over 10,000 cells | `signoff run signoff/rbn_core.toml` |
 | LVS, rbn_core | clean | clean: 1,585,491 instances, 47,791 nets and 275 ports compared | `signoff run signoff/rbn_core.toml` |
-| DRC and LVS, triglav_rbn | clean | LVS clean (10 of 10, `rbn_core` a black box that its own run passed); **DRC 1 marker**, Slt.c.TM1 at (284.88, 889.99) um, which the bridged join (not yet built) is meant to remove | `signoff run signoff/triglav_rbn.toml` |
+| DRC and LVS, triglav_rbn | clean | clean: 0 markers of 862 rules; LVS 10 of 10, 115,371 instances, 5,676 nets and 291 ports, `rbn_core` a black box that its own run passed | `signoff run signoff/triglav_rbn.toml` |
 
 Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
-- The top's DRC marker Slt.c.TM1 (`signoff/pending`): the flow's bridged join of the shell's and the partition's VSS stripes (`flow/triglav_rbn/join.tcl`) has been checked on the top's floorplan and in KLayout's sizing of its boxes, but the top has not been built to GDS or run with it. Its row must go before the next whole run of the top, since a passing item under a pending row fails.
-- Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports. That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows, and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
+- Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports (1.64% on VSS). That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows, and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
 - The top's DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top passes on the partition's whole run on the same GDS.
-- A stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, finds two nets inside the partition at ratios of 202.1 and 200.3 (limit 200) on the top GDS of the build of `runs/electrical_pass.rst`, the same two as on the grid build, and none at the partition's edge (`runs/grid_pass.rst`, `runs/electrical_pass.rst`). Sign-off's antenna check passes them. The deck was not run on the rebuild, whose partition layout repeats that build's stage by stage.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, and lets a metal ratio stand up to 1.1 times the limit of 200. On the partition's GDS of the rebuild it finds two flops with two gates each over 200: `u_packer/m_axis_tlast` at 202.1 from Metal2 and `g_bank[8].u_slice/u_bank/addr_q[10]` at 200.3 from Metal3, the same two as on the earlier builds. Sign-off's antenna check passes them.
 - The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps.
 - The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On this build the second round buffered none.
 - Flat timing passes only because the top's flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns. Flat, the port delays count from the partition's mean clock arrival, up to 0.43 ns ahead of the shell's, which the top's own run cannot see.
