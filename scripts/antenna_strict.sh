@@ -30,6 +30,9 @@ if [ ! -f "$kit_deck" ]; then
   exit 1
 fi
 mkdir -p "$out"
+# KLayout takes a relative report path from the layout's folder.
+out=$(realpath "$out")
+gds=$(realpath "$gds")
 rm -f "$out/antenna.lyrdb" "$out/antenna.txt"
 
 # DECK
@@ -62,6 +65,11 @@ expect_once "script_dir = '$deck_dir'"
 if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$topcell" \
   -rd report="$out/antenna.lyrdb" >"$out/klayout.log" 2>&1; then
   echo "FAIL antenna: klayout stopped, see $out/klayout.log"
+  exit 1
+fi
+# KLayout can end with status 0 after an error in the deck or on writing.
+if grep -q '^ERROR' "$out/klayout.log"; then
+  echo "FAIL antenna: $(grep -m1 '^ERROR' "$out/klayout.log")"
   exit 1
 fi
 
