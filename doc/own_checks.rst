@@ -1,7 +1,7 @@
 Netlist simulation checks
 =========================
 
-The sign-off command neither traces scan chains nor simulates a supply that is switched off. We cover both with two short Icarus simulations of our own, a scan flush on each level and a four-state power simulation of the whole chip ("Requirements: flying-focal-spot rebinner", section "Verification and sign-off"). Both take their netlists as arguments. They run now on the placed ``rbn_core`` and the synthesized ``triglav_rbn``, and must be run again on the routed netlists, where the power simulation is the last condition of the hand-off.
+The sign-off command neither traces scan chains nor simulates a supply that is switched off. We cover both with two short Icarus simulations of our own, a scan flush on each level and a four-state power simulation of the whole chip ("Requirements: flying-focal-spot rebinner", section "Verification and sign-off"). Both take their netlists as arguments. They ran first on the placed ``rbn_core`` and the synthesized ``triglav_rbn``. ``make own-checks`` runs them on the routed netlists, where the power simulation is the last condition of the hand-off.
 
 Cell models
 -----------

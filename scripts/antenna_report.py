@@ -77,7 +77,10 @@ def main():
             fail(f"marker not read: rule '{rule}', values {values[:2]}")
         points = [tuple(map(float, p.split(","))) for p in polygon[10:-1].split(";")]
         xs, ys = zip(*points)
-        place = f"({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})"
+        # The deck reports a marker in the cell that holds it, in that cell's
+        # coordinates.
+        cell = item.findtext("cell", "?")
+        place = f"{cell} ({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})"
         if not rule.startswith("Ant.b_"):
             others.append(f"{rule} at {place}")
             continue
@@ -97,7 +100,7 @@ def main():
     for place, (metal, ratio) in sorted(gates.items(), key=lambda g: -g[1][1]):
         limit = metal_limit[metal]
         word = "STANDS" if ratio <= STAND * limit else "FAIL"
-        print(f"{word} gate at {place} um: ratio {ratio:.1f} from {metal} on "
+        print(f"{word} gate in {place} um: ratio {ratio:.1f} from {metal} on "
               f"(limit {limit:g}, stands up to {STAND * limit:g})")
         if word == "FAIL":
             broken.append(place)

@@ -20,6 +20,22 @@ Other targets: `make synth`, `make place-core`, `make views-core`, `make place-t
 
 The project needs the machine's `signoff` command, which is its sign-off; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
+## Hand-off files
+
+After `make signoff`, with `R(level)` for `build/flow/LEVEL/results/ihp-sg13g2/LEVEL/base`:
+
+| File | rbn_core | triglav_rbn |
+|---|---|---|
+| Layout | `R(rbn_core)/6_final.gds` | `R(triglav_rbn)/6_final.gds`, with `rbn_core` and the banks merged in |
+| Abstract | `R(rbn_core)/final/rbn_core.lef` | none: the level is the top |
+| Timing views | `R(rbn_core)/final/rbn_core_{slow,typ,fast}.lib`, each corner written in a session of its own from the extraction | none |
+| Netlist | `R(rbn_core)/6_final.v` | `R(triglav_rbn)/6_final.v`, `u_core` an instance of `rbn_core` |
+| Constraints | `constraints/rbn_core.sdc` | `constraints/triglav_rbn.sdc` |
+| Parasitics | `build/signoff/rbn_core/parasitics/*.spef` | `build/signoff/triglav_rbn/parasitics/*.spef` |
+| Power intent | | `upf/triglav_rbn.upf` (domains, supplies and clamps; not read by the flow) |
+| Supply taps | `flow/rbn_core/power_sources.toml` | `flow/triglav_rbn/power_sources.toml` |
+| Sign-off report | `build/signoff/rbn_core/report.json` | `build/signoff/triglav_rbn/report.json` |
+
 ## Status
 
 `rbn_core` is signed off: both levels were rebuilt from the committed files into an empty build folder (`runs/clean_rebuild.rst`), and the partition's whole sign-off run on that build ends in SIGNOFF PASS with the same figures as the build of `runs/electrical_pass.rst`. The top, rebuilt with the shell's VSS stripe joined to the partition's by TopMetal1 bridges (`runs/top_join.rst`), ends its whole run in SIGNOFF OPEN: 29 checks passed, DRC and LVS among them, and only the drop open. It is not signed off. The drop on VDD_SW and VSS stands in `signoff/pending` as two `tool:` rows: sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. `make ir-levels` gives the top's own drop in its place (0.27% on VDD, 0.22% on VSS, 0 on VDD_SW against 0.4%).
