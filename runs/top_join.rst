@@ -59,4 +59,9 @@ Check               Result
 ``ir-levels``       PASS top VDD 0.272%, VSS 0.222%, VDD_SW 0 (at most 0.4%); with the partition's run
                     VSS 0.93% and VDD_SW 0.67% (at most 1.6%)
 ``ir-levels-bad``   fails VDD at 1.358% and VSS at 1.110%, as it must
+``antenna-strict``  PASS, 4 gates over the metal limit of 200, worst 202.1, none over 220, no marker of
+                    another rule; 61 minutes in KLayout on one thread. ``antenna-strict-bad`` fails all
+                    four gates at 250.4 to 252.7, as it must
 =================== ====================================================================================
+
+The stricter antenna deck's four gates all lie inside ``rbn_core`` (its coordinates): two gates of the flop ``u_packer/m_axis_tlast`` at (103.61, 246.66) and (104.49, 248.26) um, at 202.1 from Metal2 up, and two of the flop ``g_bank[8].u_slice/u_bank/addr_q[10]`` at (5697.84, 1074.74) and (5698.09, 1076.34) um, at 200.3 from Metal3 up; the instances were found from those points on the partition's final database. The same two nets read 202.1 and 200.3 on the earlier builds. The first ``make antenna-strict`` on this build lost its report, since KLayout took the relative report path from the GDS's folder and ended with status 0; the reader failed on the missing file. The script now gives KLayout absolute paths and fails on an ``ERROR`` line in its log, and the figures above come from the run after that change, read again by the reader once it named each marker's cell.

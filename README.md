@@ -74,7 +74,7 @@ Open items are listed in `signoff/pending`, `runs/index.rst` and below.
 
 - Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports (1.64% on VSS). That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows, and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
 - The top's DRC reads the partition as a black box only once a run of the partition has passed DRC and LVS on the same GDS; without one (the freeze build), its decks ran the kit's extra rules flat over the whole die, and with three running together one reached 20 GB on a 47 GB machine. `make signoff-run` therefore runs the top with `TOP_SIGNOFF_JOBS` (2) at once. `levels` at the top passes on the partition's whole run on the same GDS.
-- `make antenna-strict` runs a stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, and lets a metal ratio stand up to 1.1 times the limit of 200. On the partition's GDS of the rebuild it finds two flops with two gates each over 200: `u_packer/m_axis_tlast` at 202.1 from Metal2 and `g_bank[8].u_slice/u_bank/addr_q[10]` at 200.3 from Metal3, the same two as on the earlier builds. Sign-off's antenna check passes them.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, and lets a metal ratio stand up to 1.1 times the limit of 200. On the top's GDS of `runs/top_join.rst` it passes with four gates over 200, all inside the partition: two of the flop `u_packer/m_axis_tlast` at 202.1 from Metal2 and two of `g_bank[8].u_slice/u_bank/addr_q[10]` at 200.3 from Metal3, the same two nets as on the earlier builds, and none at the partition's edge. Sign-off's antenna check passes them.
 - The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps.
 - The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On this build the second round buffered none.
 - Flat timing passes only because the top's flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns. Flat, the port delays count from the partition's mean clock arrival, up to 0.43 ns ahead of the shell's, which the top's own run cannot see.
