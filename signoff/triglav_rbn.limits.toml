@@ -85,3 +85,10 @@ min = 0.63                         # 9,216 readings of 1,536 samples per 0.25 s 
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 0.75
+
+# Outline fixed at RTL freeze: 52% utilization of the top's core in a 4:1
+# strip gives a die of 7,336.32 x 1,820.38 um.
+[[goal]]
+figure = "die_area_um2"
+min = 13350000
+max = 13360000
