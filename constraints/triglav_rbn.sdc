@@ -88,10 +88,11 @@ set_output_delay {*}$outside -min 0.0 $m_axis_out
 
 if {$mode eq "flow"} {
     # Timed flat, the ports count from the mean clock arrival of the
-    # partition's registers as well, which is up to 0.43 ns ahead of the
-    # shell's. The flow repairs hold on the inputs against a minimum delay
-    # lower by that much and a margin.
-    set_input_delay {*}$outside -min -0.5 [concat $s_axis_in [get_ports m_axis_tready]]
+    # partition's registers as well. The top's tree is balanced to that mean
+    # in the flow's views, and the flow repairs hold on the inputs against a
+    # minimum delay 0.2 ns lower, for the gap that flat timing with sign-off's
+    # extraction can still show.
+    set_input_delay {*}$outside -min -0.2 [concat $s_axis_in [get_ports m_axis_tready]]
 }
 
 # AHB-LITE
@@ -112,7 +113,7 @@ set_input_delay {*}$outside -max 22.0 $ijtag_in
 
 # The flow's minimum is lower, as on the streams, since 326 of the 335 tck
 # registers lie in the partition.
-set_input_delay {*}$outside -min [expr {$mode eq "flow" ? -0.5 : 0.0}] $ijtag_in
+set_input_delay {*}$outside -min [expr {$mode eq "flow" ? -0.2 : 0.0}] $ijtag_in
 set_output_delay {*}$outside -max 22.0 [get_ports ijtag_so]
 set_output_delay {*}$outside -min 0.0 [get_ports ijtag_so]
 
@@ -125,7 +126,7 @@ if {$shift || $mode eq "flow"} {
     foreach clock {core_clk hclk tck} {
         set outside [at_mean_arrival $clock]
         set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_in*]
-        set_input_delay {*}$outside -min [expr {$mode eq "flow" ? -0.5 : 0.0}] -add_delay [get_ports scan_in*]
+        set_input_delay {*}$outside -min [expr {$mode eq "flow" ? -0.2 : 0.0}] -add_delay [get_ports scan_in*]
         set_output_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_out*]
         set_output_delay {*}$outside -min 0.0 -add_delay [get_ports scan_out*]
     }

@@ -82,14 +82,17 @@ picture-core: gds-core
 
 # Each timing view is written in a session with its corner alone, or the fast
 # view takes the slow clock-to-output. They go to final/, which the top's
-# floorplan takes in place of the placed views once it exists.
+# floorplan takes in place of the placed views once it exists, with the mean
+# clock arrivals that the top's tree is balanced to.
 views-core-final: gds-core $(TYP_BANK_LIB)
 	$(call stage,rbn_core,views_final,gds,\
 	  for corner in slow typ fast; do \
 	    $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final VIEW_CORNER=$$corner \
 	      RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	    $(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_latency.tcl VIEW_CORNER=$$corner \
+	      RUN_LOG_NAME_STEM=6_latency_$$corner || exit 1; \
 	  done,\
-	  flow/scripts/write_views.tcl)
+	  flow/scripts/write_views.tcl flow/scripts/core_latency.tcl)
 
 # TOP
 # The top's floorplan and placement are the main Makefile's (make place-top).

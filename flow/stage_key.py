@@ -45,6 +45,7 @@ BACKEND_FLOW_STAGE = {
 BACKEND_FIRST_STAGE = {
     "BACKEND_SDC_FILE": "cts",
     "BANK_CLOCK_LATE": "cts",
+    "CORE_LATENCY": "cts",
     "TYP_LIB_FILES": "sinks",
 }
 

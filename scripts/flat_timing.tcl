@@ -487,6 +487,11 @@ foreach {title pins} [list "INTO $core_path" $core_inputs "OUT OF $core_path" $c
   }
 }
 
+# CLOCK TREES
+if {$mode eq "func_on" && $clocks eq "propagated"} {
+  source [file join [file dirname [info script]] clock_trees.tcl]
+}
+
 # RESULT
 foreach note $notes {
   puts "NOTE $note"
