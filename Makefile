@@ -336,46 +336,154 @@ antenna-strict-bad:
 	grep '^FAIL gate ' $(ANTENNA_OUT)/raised.txt
 	grep -q '^FAIL antenna: ' $(ANTENNA_OUT)/raised.txt
 
+# TOP VIEWS
+# The top's abstract and timing views for chip integration, from its final
+# database in the functional mode (func_on). Each corner is written in a
+# session of its own, and the read-back compares every view with the final
+# netlist's ports.
+TOP_VIEWS = $(call results,triglav_rbn)/final
+VIEWS_LOGS = build/own/views
+KIT_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+
+# The top's configuration has no typical corner, so the partition's typical
+# view is named here.
+top_views = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_STAGE=6_final \
+  VIEW_MODE=func_on VIEW_SDC=$(CURDIR)/constraints/triglav_rbn.sdc \
+  VIEW_TAPS=$(CURDIR)/flow/triglav_rbn/power_sources.toml \
+  ADDITIONAL_TYP_LIBS=$(call results,rbn_core)/final/rbn_core_typ.lib
+view_inputs = VIEW_NETLIST=$(call results,triglav_rbn)/6_final.v \
+  VIEW_ODB=$(call results,triglav_rbn)/6_final.odb VIEW_TAPS=flow/triglav_rbn/power_sources.toml \
+  VIEW_OUT=$(VIEWS_LOGS) TECH_LEF=$(KIT_LEF)/sg13g2_tech.lef SC_LEF=$(KIT_LEF)/sg13g2_stdcell.lef
+check_lef = $(view_inputs) $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 scripts/check_views.tcl
+check_lib = $(view_inputs) $(OPENSTA_EXE) -no_init -no_splash -exit scripts/check_views.tcl
+
+.PHONY: views-top views-top-check views-top-bad
+
+views-top:
+	@for corner in slow typ fast; do \
+	  $(top_views) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
+	@$(MAKE) --no-print-directory views-top-check
+
+views-top-check:
+	@mkdir -p $(VIEWS_LOGS)
+	@status=0; \
+	VIEW_FILE=$(TOP_VIEWS)/triglav_rbn.lef $(check_lef) > $(VIEWS_LOGS)/triglav_rbn_lef.log 2>&1 || status=1; \
+	for corner in slow typ fast; do \
+	  VIEW_FILE=$(TOP_VIEWS)/triglav_rbn_$$corner.lib $(check_lib) \
+	    > $(VIEWS_LOGS)/triglav_rbn_$$corner.log 2>&1 || status=1; \
+	done; \
+	grep -H '^PASS \|^FAIL ' $(VIEWS_LOGS)/triglav_rbn_*.log; \
+	exit $$status
+
+# Run after views-top. A pin taken out of the abstract, and an input turned
+# into an output in a timing view, must each fail the ports check alone.
+views-top-bad:
+	@mkdir -p $(VIEWS_LOGS)/bad
+	awk -f tests/cases/lef_pin_removed.awk $(TOP_VIEWS)/triglav_rbn.lef > $(VIEWS_LOGS)/bad/pin_removed.lef
+	! cmp -s $(TOP_VIEWS)/triglav_rbn.lef $(VIEWS_LOGS)/bad/pin_removed.lef
+	! VIEW_FILE=$(VIEWS_LOGS)/bad/pin_removed.lef $(check_lef) > $(VIEWS_LOGS)/bad/pin_removed.log 2>&1
+	grep '^FAIL' $(VIEWS_LOGS)/bad/pin_removed.log
+	test "$$(grep -c '^FAIL' $(VIEWS_LOGS)/bad/pin_removed.log)" = 1
+	grep -q '^FAIL ports: .*s_axis_tdata: 63 bits in the view, \[63:0\] in the netlist' $(VIEWS_LOGS)/bad/pin_removed.log
+	awk -f tests/cases/lib_direction_flipped.awk $(TOP_VIEWS)/triglav_rbn_slow.lib > $(VIEWS_LOGS)/bad/direction_flipped.lib
+	! cmp -s $(TOP_VIEWS)/triglav_rbn_slow.lib $(VIEWS_LOGS)/bad/direction_flipped.lib
+	! VIEW_FILE=$(VIEWS_LOGS)/bad/direction_flipped.lib $(check_lib) > $(VIEWS_LOGS)/bad/direction_flipped.log 2>&1
+	grep '^FAIL' $(VIEWS_LOGS)/bad/direction_flipped.log
+	test "$$(grep -c '^FAIL' $(VIEWS_LOGS)/bad/direction_flipped.log)" = 1
+	grep -q '^FAIL ports: .*ijtag_si: output in the view, input in the netlist' $(VIEWS_LOGS)/bad/direction_flipped.log
+
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command and
 # our own checks on the final databases. It takes hours and runs outside CI.
-# The partition's run must come first, since the top's check of its levels
-# reads it.
+# The partition's run goes alongside the top's build and the checks that
+# read only the layouts. The top's run must follow it, since the top's check
+# of its levels reads it, and the checks that read sign-off's parasitics and
+# power come last.
 FINAL_CORE = $(call results,rbn_core)/6_final.odb
 FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
+
 # The top's decks run the kit's extra rules flat over the whole die, the
-# partition's cells included, and one process took up to 20 GB on this
-# machine (47 GB), so fewer run at once there.
-TOP_SIGNOFF_JOBS ?= 2
+# partition's cells included, unless the partition's run passed DRC and LVS
+# on the same GDS. One such process took up to 20 GB on this machine (47 GB),
+# so only two run at once then.
+TOP_SIGNOFF_JOBS ?= $(if $(filter PASS,$(shell python3 -c 'import json; \
+  print(json.load(open("build/signoff/rbn_core/report.json"))["verdict"])' 2>/dev/null)),6,2)
 
-.PHONY: signoff signoff-build signoff-run own-checks
+.PHONY: signoff signoff-build signoff-core signoff-top signoff-run signoff-core-run \
+  signoff-top-run own-checks layout-checks timing-checks
 
-signoff: signoff-build
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-core || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-core-run layout-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-top-run || status=1; \
+	$(MAKE) --no-print-directory timing-checks || status=1; \
 	exit $$status
 
-signoff-build:
+signoff-build: signoff-core signoff-top
+
+signoff-core:
 	$(MAKE) place-core
 	$(MAKE) -f flow/backend.mk core
+
+signoff-top:
 	$(MAKE) place-top
 	$(MAKE) -f flow/backend.mk top
 
-signoff-run:
-	@status=0; \
-	signoff run signoff/rbn_core.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/triglav_rbn.toml -j $(TOP_SIGNOFF_JOBS) || status=1; \
-	exit $$status
+signoff-run: signoff-core-run
+	$(MAKE) --no-print-directory signoff-top-run
 
-own-checks:
+signoff-core-run:
+	signoff run signoff/rbn_core.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-run:
+	signoff run signoff/triglav_rbn.toml -j $(TOP_SIGNOFF_JOBS)
+
+# Checks on the layouts alone, after the top is built
+layout-checks: signoff-top
 	@status=0; \
 	$(MAKE) --no-print-directory scan-flush CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) \
 	  TOP_CHAINS=$(call reports,triglav_rbn)/scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory power-sim CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory ir-levels || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+# Checks on sign-off's parasitics and power
+timing-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory ir-levels || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory timing-checks || status=1; \
+	exit $$status
+
+# HAND-OFF
+# Files of both levels for chip integration, one folder per level, with a
+# manifest of sizes and checksums. A missing or empty item, or an SDC that
+# does not read back cleanly, fails the target.
+.PHONY: handoff handoff-bad
+HANDOFF_OUT ?= build/handoff
+HANDOFF_BAD = build/handoff-bad
+
+handoff: views-top ir-levels
+	HANDOFF_OUT=$(HANDOFF_OUT) scripts/handoff.sh
+
+# Run after handoff. With rbn_core's abstract pointed at a missing file, the
+# set must fail on that item, and on no other item that passed in the clean
+# set.
+handoff-bad: views-top
+	@mkdir -p $(HANDOFF_BAD)
+	! HANDOFF_OUT=$(HANDOFF_BAD) HANDOFF_CORE_LEF=$(HANDOFF_BAD)/none/rbn_core.lef \
+	  scripts/handoff.sh > $(HANDOFF_BAD)/handoff.log 2>&1
+	awk -F'\t' 'FNR == NR { if (FNR > 2 && $$4 == "ok") clean[$$1] = 1; next } \
+	  FNR > 2 && ($$1 in clean) && $$4 != "ok" { print $$1, $$4 }' \
+	  $(HANDOFF_OUT)/manifest.tsv $(HANDOFF_BAD)/manifest.tsv > $(HANDOFF_BAD)/new_failures.txt
+	cat $(HANDOFF_BAD)/new_failures.txt
+	test "$$(cat $(HANDOFF_BAD)/new_failures.txt)" = "rbn_core/rbn_core.lef missing"
