@@ -9,6 +9,31 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
+# GATED CLOCK DRIVER
+# The shell's clock gate (sg13g2_slgcp_1, the kit's only size) drove the
+# partition's clock pin, 0.15 pF, at a slew of 1.09 ns at slow. The
+# partition's views are written with an ideal edge at that pin, so its tree
+# ran about 0.23 ns later in the block than in its views. A clock buffer
+# beside the gate drives the pin instead.
+set gate [$block findInst u_core_clock_gate/u_icg]
+set gated [[$gate findITerm GCLK] getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] core_clk_gate_buffer]
+set buffered [odb::dbNet_create $block core_clk_gate_buffered]
+$buffered setSigType CLOCK
+foreach iterm [$gated getITerms] {
+  if {[$iterm getInst] ne $gate} {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+[$buffer findITerm A] connect $gated
+[$buffer findITerm X] connect $buffered
+$buffer setLocation {*}[$gate getLocation]
+$buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 set latency {}
 set channel [open $::env(CORE_LATENCY)]
 foreach line [split [read $channel] "\n"] {
