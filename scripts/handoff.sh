@@ -52,6 +52,23 @@ for level in rbn_core triglav_rbn; do
 done
 copy upf/triglav_rbn.upf triglav_rbn/triglav_rbn.upf
 
+# The flow's netlist leaves out physical-only cells, the antenna diodes among
+# them, which the GDS and the SPEF hold. The chip's LVS and a full annotation
+# take this one, with every cell and the supply pins.
+for level in rbn_core triglav_rbn; do
+  results=$core
+  [ $level = triglav_rbn ] && results=$top
+  netlist=$level/${level}_pg.v
+  item $netlist "$results/6_final.odb, every cell with supply pins"
+  echo "read_db $results/6_final.odb
+write_verilog -include_pwr_gnd $out/$netlist" > $logs/${level}_pg.tcl
+  if ! openroad -no_init -no_splash -threads 1 -exit $logs/${level}_pg.tcl > $logs/${level}_pg.log 2>&1; then
+    failed $netlist "write_verilog stopped, $logs/${level}_pg.log"
+  elif ! grep -q sg13g2_antennanp "$out/$netlist"; then
+    failed $netlist "no antenna diode in the netlist"
+  fi
+done
+
 # PARASITICS
 # The flow's extraction at unit scale, with the capacitance scaled as the
 # final views were written (flow/scripts/write_views.tcl).
