@@ -393,6 +393,17 @@ views-top-bad:
 	test "$$(grep -c '^FAIL' $(VIEWS_LOGS)/bad/direction_flipped.log)" = 1
 	grep -q '^FAIL ports: .*ijtag_si: output in the view, input in the netlist' $(VIEWS_LOGS)/bad/direction_flipped.log
 
+# PICTURE
+# The whole block from the top's GDS, with the supply grid hidden, for the
+# README (doc/images/triglav_rbn_gds.png is this picture at 1200 pixels).
+.PHONY: picture-gds
+PICTURE_GDS = build/own/triglav_rbn_gds.png
+
+picture-gds:
+	@mkdir -p $(dir $(PICTURE_GDS))
+	$(PYTHON_EXE) scripts/gds_picture.py $(call results,triglav_rbn)/6_final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PICTURE_GDS) 2400
+
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command and
 # our own checks on the final databases. It takes hours and runs outside CI.

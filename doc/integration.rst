@@ -3,8 +3,6 @@ Integration
 
 ``triglav_rbn`` goes into the acquisition processor as a hard block: a 4:1 strip with the always-on shell at its west end and the switched partition ``rbn_core`` (instance ``u_core``) filling the rest. The chip places it between the detector front end and the link framer, lands its TopMetal2 supplies on the block's fourteen taps, times it from the hand-off views and constraints, and reaches its memory test through the 1687 segment. The ports and registers are specified in the Interface note, and these notes give only what the chip has to provide.
 
-Cells marked TO FILL are figures that are not in these notes yet.
-
 Placement
 ---------
 
@@ -54,40 +52,40 @@ The block has three supplies at 1.2 V:
 
 Each tap is a landing on a TopMetal1 stripe for the chip's TopVia2. ``flow/triglav_rbn/power_sources.toml`` gives the positions in die coordinates, and sign-off and ``make ir-levels`` feed each tap as a 10 um square centred there.
 
-The currents are those of the sustained workload (bench ``+test=workload``) at the typical corner, 76.60 mW in ``rbn_core`` and 6.47 mW in the shell (``power_mw`` in ``build/signoff/rbn_core/report.json`` and ``build/signoff/triglav_rbn/report.json``). Each is the current through the edge of the tap's square in sign-off's solved grid (``build/signoff/LEVEL/ir/NET.current.csv``), and the taps of each net add up to its power over 1.2 V. The grid is linear, so every current scales by 1.25 at 1.25 times the workload.
+The currents are those of the sustained workload (bench ``+test=workload``) at the typical corner, 76.60 mW in ``rbn_core`` and 6.17 mW in the shell. Each is the current through the edge of the tap's 10 um square in a solved grid, and the taps of each net add up to its power over 1.2 V. VDD and the shell's share of VSS come from ``make ir-levels`` on the top's metal. The partition's VDD_SW and VSS come from its own sign-off run and are added at the top's tap that lands on each of its taps. The grid is linear, so every current scales by 1.25 at 1.25 times the workload. ``make handoff`` writes this table (``build/handoff/triglav_rbn/triglav_rbn_ir.rst``, rows ``shell+core``, build of ``runs/clock_balance.rst``).
 
-======== ===== ======================= ========================= ============== =============== ==============
-Net      Tap   Position x, y (um)      Lands on                  Workload (mA)  1.25 times (mA) Run of
-======== ===== ======================= ========================= ============== =============== ==============
-VDD      1     124.84, 910.19          shell VDD stripe          4.99           6.24            triglav_rbn
-VDD      2     1,144.84, 1,800.38      band                      0.40           0.50            triglav_rbn
-VDD      3     2,944.84, 1,800.38      band                      under 0.01     under 0.01      triglav_rbn
-VDD      4     4,684.84, 1,800.38      band                      under 0.01     under 0.01      triglav_rbn
-VDD      5     6,484.84, 1,800.38      band                      under 0.01     under 0.01      triglav_rbn
-VSS      1     154.84, 910.19          shell VSS stripe          TO FILL        TO FILL
-VSS      2     1,194.92, 1,760.38      partition VSS stripe      14.45          18.06           rbn_core
-VSS      3     2,934.92, 1,760.38      partition VSS stripe      16.41          20.52           rbn_core
-VSS      4     4,674.92, 1,760.38      partition VSS stripe      16.43          20.54           rbn_core
-VSS      5     6,474.92, 1,760.38      partition VSS stripe      16.54          20.67           rbn_core
-VDD_SW   1     1,164.92, 20.00         partition VDD_SW stripe   14.27          17.83           rbn_core
-VDD_SW   2     2,904.92, 20.00         partition VDD_SW stripe   16.46          20.58           rbn_core
-VDD_SW   3     4,704.92, 20.00         partition VDD_SW stripe   16.51          20.64           rbn_core
-VDD_SW   4     6,444.92, 20.00         partition VDD_SW stripe   16.59          20.74           rbn_core
-======== ===== ======================= ========================= ============== =============== ==============
+======== ===== ======================= ========================= ============== ===============
+Net      Tap   Position x, y (um)      Lands on                  Workload (mA)  1.25 times (mA)
+======== ===== ======================= ========================= ============== ===============
+VDD      1     124.84, 910.19          shell VDD stripe          4.752          5.940
+VDD      2     1,144.84, 1,800.38      band                      0.386          0.483
+VDD      3     2,944.84, 1,800.38      band                      0.001          0.001
+VDD      4     4,684.84, 1,800.38      band                      under 0.001    under 0.001
+VDD      5     6,484.84, 1,800.38      band                      under 0.001    under 0.001
+VSS      1     154.84, 910.19          shell VSS stripe          3.327          4.159
+VSS      2     1,194.92, 1,760.38      partition VSS stripe      14.901         18.626
+VSS      3     2,934.92, 1,760.38      partition VSS stripe      16.866         21.083
+VSS      4     4,674.92, 1,760.38      partition VSS stripe      16.885         21.107
+VSS      5     6,474.92, 1,760.38      partition VSS stripe      16.992         21.240
+VDD_SW   1     1,164.92, 20.00         partition VDD_SW stripe   14.266         17.832
+VDD_SW   2     2,904.92, 20.00         partition VDD_SW stripe   16.464         20.580
+VDD_SW   3     4,704.92, 20.00         partition VDD_SW stripe   16.511         20.638
+VDD_SW   4     6,444.92, 20.00         partition VDD_SW stripe   16.588         20.735
+======== ===== ======================= ========================= ============== ===============
 
-VDD_SW carries 63.83 mA in all and VDD 5.39 mA. VSS taps 2 to 5 carry the partition's current as its own run feeds it, at those four taps alone. The shell's VSS current and what the join carries between the levels are not in them, which leaves the shell's VSS tap open.
+VDD carries 5.14 mA in all, VDD_SW 63.83 mA and VSS 68.97 mA. The figures leave out the current that the VSS join carries between the levels at the partition's west edge, since each level's grid was solved alone. The VDD_SW pads are sized from 79.79 mA at 1.25 times the workload.
 
 Drop
 ~~~~
 
-The limit is 2% at 1.25 times the workload's power, which is 1.6% at its power (Specification, section Power grid). The drops of the two levels add, so the limit is shared out as ``ir_drop_pct`` of ``signoff/rbn_core.limits.toml`` (1.2%) and ``signoff/triglav_rbn.limits.toml`` (0.4%). All drops are taken from the taps, so the chip's own drop up to each tap comes on top of them, in the chip's budget.
+The limit is 2% at 1.25 times the workload's power, which is 1.6% at its power (Specification, section Power grid). The drops of the two levels add, so the limit is shared out as ``ir_drop_pct`` of ``signoff/rbn_core.limits.toml`` (1.2%) and ``signoff/triglav_rbn.limits.toml`` (0.4%). All drops are taken from the taps, so the chip's own drop up to each tap comes on top of them, in the chip's budget. The top's figures are from the build of ``runs/clock_balance.rst``.
 
 ============= ======= ======== ============== ============== =============================================
 Level         Limit   VDD      VDD_SW         VSS            Measured by
 ============= ======= ======== ============== ============== =============================================
-rbn_core      1.2%             0.67%          0.71%          sign-off of ``rbn_core`` (passed)
-triglav_rbn   0.4%    0.27%    2.43%          1.64%          sign-off of the top, VDD_SW and VSS under ``tool:`` rows
-triglav_rbn   0.4%    0.27%    0.00%          0.22%          ``make ir-levels`` (``build/own/ir_levels/clean.log``)
+rbn_core      1.2%             0.67%          0.71%          sign-off of ``rbn_core`` (passed, ``runs/clean_rebuild.rst``)
+triglav_rbn   0.4%    0.26%    2.43%          1.64%          sign-off of the top, VDD_SW and VSS under ``tool:`` rows
+triglav_rbn   0.4%    0.26%    0.00%          0.22%          ``make ir-levels``
 ============= ======= ======== ============== ============== =============================================
 
 The top's sign-off draws the partition's whole current at one node, joined to the middle of each of the partition's pin shapes, so each tap's current runs half the partition's height along one partition stripe. That stripe is the partition's own grid, which its own run measures from the same taps. The two items stand in ``signoff/pending`` as ``tool:`` rows (``triglav_rbn:ir:drop/VDD_SW`` and ``triglav_rbn:ir:drop/VSS``), and ``make ir-levels`` stands in for them with the drop in the top's own metal (Netlist simulation checks, section Drop at the top). It leaves out the current that the VSS join carries between the levels.
@@ -131,15 +129,18 @@ tck        50           50                  1.0 ns               0.05 ns
 
 The constraints declare no clock groups. Every crossing is bounded by a ``set_max_delay`` that ignores clock latency, with its hold check false. A chip that times the block flat must keep these bounds, and must not declare the three clocks asynchronous with ``set_clock_groups``, which would leave the crossings unchecked.
 
-The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port into the block:
+The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction (``make flat-timing``, build of ``runs/clock_balance.rst``), in ns:
 
-========== ============= ============= ============= =============
-Clock      Slow min (ns) Slow max (ns) Fast min (ns) Fast max (ns)
-========== ============= ============= ============= =============
-core_clk   TO FILL       TO FILL       TO FILL       TO FILL
-hclk       TO FILL       TO FILL       TO FILL       TO FILL
-tck        TO FILL       TO FILL       TO FILL       TO FILL
-========== ============= ============= ============= =============
+========== ======================= ======================= =========================== ===========================
+Clock      Slow min / mean / max   Fast min / mean / max   Port registers, slow mean   Port registers, fast mean
+========== ======================= ======================= =========================== ===========================
+core_clk   3.998 / 4.796 / 5.637   1.851 / 2.179 / 2.511   4.836 (s_axis), 4.860       2.158 (s_axis), 2.171
+                                                           (m_axis)                    (m_axis)
+hclk       0.497 / 0.505 / 0.511   0.206 / 0.214 / 0.219   0.505 (ahb)                 0.214 (ahb)
+tck        3.143 / 3.237 / 3.956   1.424 / 1.496 / 1.861   3.234 (ijtag)               1.495 (ijtag)
+========== ======================= ======================= =========================== ===========================
+
+The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` both arcs hold the arrival at the partition's clock pin (0.578 and 0.228 ns at slow) and miss every register behind it. We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
 
 Resets
 ~~~~~~
@@ -275,3 +276,33 @@ The top's Liberty views (``triglav_rbn_slow.lib``, ``triglav_rbn_typ.lib`` and `
 - ``func_off`` adds only held values inside the block to ``func_on`` (the core clock gate, the clamp enables and the core's resets), which remove paths, so the ``func_on`` views cover it.
 - ``mbist`` has the clocks (``core_clk`` 90, ``hclk`` 75 and ``tck`` 20 MHz), budgets and held values of ``func_on``. It differs only inside ``rbn_core``, where each bank wrapper selects the macro's BIST port with ``A_BIST_EN``, and the partition's constraints time both ports of every bank in both modes. The chip times ``mbist`` with the ``func_on`` views and the ``mbist`` SDC.
 - ``scan_shift`` runs every clock at 50 ns with the same waveform, as one tester clock, so the chains' changes of clock are timed as one clock through their lockup latches. It holds ``test_mode``, ``scan_en`` and the three resets at 1, and gives every port 22 ns, the scan ports against each of the three clocks. The views do not describe these paths. The chip meets the 22 ns at each port from its tester paths, and times the block flat with the final netlists, the extracted parasitics and the ``scan_shift`` SDC where it needs the whole path, as ``make flat-timing`` does for both levels.
+
+What the views leave out:
+
+- The constraints' 5% OCV derates. The chip applies its own to the block's arcs. On the build of ``runs/top_join.rst``, against derated flat timing, the views read up to 0.49 ns optimistic for setup and 0.42 ns for hold at slow on the ``core_clk`` stream ports.
+- A separate early delay on each output arc. An output carries its late clock-to-output only, so a hold check at the chip's capturing register reads optimistic (``ahb_hrdata[0]`` on the same build: 3.010 ns from the view against 1.366 ns flat at slow). The chip checks hold on the block's outputs flat, or with that margin.
+- The clock tree arcs of ``core_clk`` and ``tck``, which hold the partition's pin alone (Clocks and resets above).
+- ``test_mode``, ``scan_en`` and the unread ``ahb_htrans[0]``, which have no arcs in ``func_on``. ``scan_in`` has setup arcs and ``scan_out`` clock-to-output arcs from their bounds only, and the reset ports and ``pwr_sw_ack`` have setup arcs only.
+
+Each mode's SDC names one reference register per clock for its port budgets at every corner, where sign-off picks one for each corner. The port registers of each clock lie within 0.036 ns of their mean at slow (sign-off's port skew), so the choice moves a budget by no more than that.
+
+Files
+-----
+
+``make handoff`` writes both levels into ``build/handoff``, with ``manifest.tsv`` listing every item, its size, checksum and source:
+
+===================================== ================================================================
+File                                  Content
+===================================== ================================================================
+``LEVEL.gds``                         layout; the top's holds ``rbn_core`` and the banks
+``LEVEL.lef``                         abstract; the top's with its supplies at the fourteen landings
+``LEVEL_{slow,typ,fast}.lib``         timing views (the top's of ``func_on``)
+``LEVEL.v``                           the flow's final netlist, without physical-only cells
+``LEVEL_pg.v``                        every cell, antenna diodes and fill included, with supply pins
+``LEVEL_{slow,typ,fast}.spef``        the flow's extraction, capacitance times 1.12, 1 and 0.88
+``LEVEL_MODE.sdc``                    one mode of the constraints, as sta reads them
+``triglav_rbn.upf``                   power intent
+``LEVEL_ir.rst``                      drop and tap currents of every rail
+===================================== ================================================================
+
+The flow's netlist lacks the antenna diodes that the SPEF holds, and sta then finds 21 of the top's drivers partly annotated (typical corner, build of ``runs/clock_balance.rst``). Read with ``triglav_rbn_pg.v`` (sta warns on the supply pins), the top's SPEF annotates every driver that has a load.

@@ -244,3 +244,33 @@ The kit's antenna deck credits a protection diode to a gate's net at every metal
 
 ``scripts/antenna_report.py`` reads the report. A gate over the limit of a cumulative metal rule without a diode (``Ant.b``, 200) stands up to 1.1 times that limit, the margin that the sign-off command's notes on this kit allow for this deck, and is listed with its ratio and the lowest metal over the limit. A higher ratio, a marker of any other rule, a report that lacks one of the deck's 31 rules, or a marker without its ratio fails. ``make antenna-strict-bad`` raises every value of every marker by a quarter (``tests/cases/antenna_ratio_raised.awk``) and must fail; it needs a report with at least one marker.
 
+
+Clock trees
+-----------
+
+::
+
+    make flat-timing
+
+Sign-off measures each level's clocks on its own registers, so insertion delay and skew across the hierarchy are ours to measure. ``scripts/clock_trees.tcl`` runs at the end of the flat timing sessions of ``func_on``, at slow and fast, on the same netlists and extraction, once the session's slack figures are written. It reads every arrival without the OCV derate, so the figures are the trees' own, and writes ``clock_trees.txt`` beside the session's log:
+
+- the insertion delay of ``core_clk``, ``hclk`` and ``tck`` from the block's port to every register, latch and bank clock pin (minimum, mean and maximum, with the sinks that set the extremes), flat, per level, and for the partition also from the first cell on its clock pin, as its views count;
+- the skew among the port registers of ``s_axis``, ``m_axis``, ``ahb`` and ``ijtag``, found as the end points of the timing paths from the interface's inputs and the start points of those to its outputs;
+- for each bank, how late its interface registers are clocked after the bank's ``A_CLK``;
+- the gap between the mean arrival of the shell's registers and the partition's, with and without the banks' branches.
+
+The session fails when a bank's clock pins or registers are not found, when a clock pin has no arrival, or when an interface has no port register, since each would leave a figure out.
+
+Hand-off views and files
+------------------------
+
+::
+
+    make views-top
+    make views-top-bad
+    make handoff
+    make handoff-bad
+
+``make views-top`` writes the top's abstract and its ``func_on`` timing views at slow, typical and fast, each corner in an OpenROAD session of its own (``flow/scripts/write_views.tcl``, ``flow/scripts/view_supplies.tcl``). ``scripts/check_views.tcl`` then reads the abstract into OpenROAD after the kit's technology and cell LEFs, and each Liberty into sta with a one-instance netlist of the block, and compares every view's pins with the ports of the final netlist (names, directions and bus widths). The abstract's supply pins must be exactly the landings of ``flow/triglav_rbn/power_sources.toml``. ``make views-top-bad`` removes one pin from the abstract (``tests/cases/lef_pin_removed.awk``) and turns one input of the slow view into an output (``tests/cases/lib_direction_flipped.awk``), and each must fail the ports check alone.
+
+``make handoff`` collects both levels' layout, abstract, views, netlists, per-corner SPEF of the flow's own extraction, one SDC per mode and the UPF into ``build/handoff``, with the drop and tap currents of every rail (``scripts/handoff.sh``, ``scripts/handoff_sdc.tcl``, ``scripts/handoff_ir.py``). Each mode's SDC is written on the final database, as sign-off reads the constraints, and must read back into a fresh sta session without a message and write itself again unchanged. The tap currents of each rail must add up to its power within 1%. The manifest lists every item with its size and checksum, and a missing, empty or failed item fails the target. ``make handoff-bad`` points the partition's abstract at a missing file and must fail on that item alone.

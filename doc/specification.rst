@@ -204,6 +204,49 @@ The crossings are:
 - ``pwr_sw_ack`` into ``hclk``;
 - the sequencer's state into ``tck`` (the SIB hold) and the shell SIB's state into ``hclk``.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters at its port on the west edge. ``hclk`` stays in the shell. ``core_clk`` passes the shell's clock gate into the partition, whose own tree gives each bank's interface registers the late branch of Banks and tap buses, and ``tck`` reaches the shell SIB and the core's segment. The partition comes to the top's tree builder as a macro sink, whose views give the arrival of its earliest and latest sink (``min_clock_tree_path`` and ``max_clock_tree_path``). The builder balances the shell's registers to the latest one, a bank's late branch. In the first builds that put the shell's ``core_clk`` registers 0.81 ns and its ``tck`` registers 0.85 ns behind the partition's mean arrival at slow (0.46 and 0.33 ns at fast). Both levels count their port budgets from the mean arrival of their own registers, so the budgets of a path across the boundary add up only when the two means agree.
+
+Two changes in the top's clock tree step close the gap:
+
+- The shell's clock gate (``sg13g2_slgcp_1``, the kit's only size) drove the partition's clock pin, 0.15 pF, at a slew of 1.09 ns at slow. The partition's views are written with an ideal edge at that pin, so its tree ran about 0.23 ns later in the block than in its views. A ``sg13g2_buf_16`` beside the gate now drives the pin.
+- The partition's views stage writes its mean arrival at each corner beside the views. Once the top's tree is built, delay buffers come off the shell's branch until the shell's mean arrival at slow is within 0.05 ns of the partition's. That took 15 of the 53 delay buffers off ``core_clk`` and 9 of the 38 off ``tck``.
+
+The gap had also made the flow repair hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns, for flat timing, and those repairs put six hold cells on the top's worst setup path. The flow now repairs against -0.2 ns. The top's setup margin at slow rose from 0.136 to 1.569 ns and its hold margin at fast from 0.034 to 0.126 ns (``runs/clock_balance.rst``).
+
+The arrivals below are from the block's clock port to each sink, without OCV derates, on the final netlists and sign-off's extraction of both levels, timed flat (``make flat-timing`` on the build of ``runs/clock_balance.rst``). The partition's figures in parentheses count from the first cell on its own clock pin, as its views do. All figures are in ns.
+
+======== ============ ===== ======================= ========= ======================= =========
+Clock    Sinks        Count Slow min / mean / max   Slow skew Fast min / mean / max   Fast skew
+======== ============ ===== ======================= ========= ======================= =========
+core_clk shell        429   4.815 / 4.849 / 4.888   0.073     2.146 / 2.165 / 2.190   0.045
+core_clk partition    7,409 3.998 / 4.793 / 5.637   1.639     1.851 / 2.180 / 2.511   0.661
+         from its pin       (3.241 / 4.036 / 4.880)           (1.512 / 1.841 / 2.172)
+core_clk both levels  7,838 3.998 / 4.796 / 5.637   1.639     1.851 / 2.179 / 2.511   0.661
+hclk     shell        156   0.497 / 0.505 / 0.511   0.014     0.206 / 0.214 / 0.219   0.013
+tck      shell        9     3.226 / 3.227 / 3.228   0.002     1.436 / 1.437 / 1.437   0.001
+tck      partition    326   3.143 / 3.237 / 3.956   0.813     1.424 / 1.498 / 1.861   0.437
+         from its pin       (2.734 / 2.828 / 3.547)           (1.242 / 1.316 / 1.679)
+tck      both levels  335   3.143 / 3.237 / 3.956   0.813     1.424 / 1.496 / 1.861   0.437
+======== ============ ===== ======================= ========= ======================= =========
+
+The partition's ``core_clk`` sinks include the banks' clock pins, which are the earliest, and the late branches, which are the latest, so its spread is by design. Without the banks and their branches its mean is 4.607 ns at slow. The shell's mean now stands 0.056 ns behind the partition's at slow and 0.015 ns ahead at fast on ``core_clk``, and 0.010 and 0.061 ns ahead on ``tck``. The partition's mean from its own pin (4.036 ns) equals the 4.034 ns that its views stage wrote, so the views and the block now agree.
+
+Skew among the port registers of each interface:
+
+=========== =========== ======= =========== ===========
+Interface   Clock       Count   Slow (ns)   Fast (ns)
+=========== =========== ======= =========== ===========
+s_axis      core_clk    165     0.045       0.024
+m_axis      core_clk    165     0.049       0.035
+ahb         hclk        110     0.014       0.013
+ijtag       tck         230     0.294       0.148
+=========== =========== ======= =========== ===========
+
+The 1687 registers lie in both levels, and their skew is the partition's own. Each bank's late branch clocks its interface registers 0.51 to 1.34 ns after the bank's ``A_CLK`` at slow (0.24 to 0.55 ns at fast). Eleven banks lie between 0.51 and 0.97 ns, around the planned 0.8 ns. Bank 4 is at 1.31 to 1.34 ns, since the branch's delay cells were sized on the placed estimate. Its read and tap paths meet setup, and its interface registers hold the macro's inputs longer.
+
 Modes
 -----
 

@@ -1,7 +1,7 @@
 Worst paths and pins by class
 =============================
 
-``rbn_core`` ends its whole sign-off run on the build of ``runs/clean_rebuild.rst`` in SIGNOFF PASS, and ``triglav_rbn`` its run on the build of ``runs/top_join.rst`` in SIGNOFF OPEN with only the two drop items under ``tool:`` rows. We read the worst paths and pins of every class on those final databases, to record what limits each margin now and what would give more if it were needed. Nothing in the flow, the constraints or the limits was changed, and no candidate below was tried.
+``rbn_core`` ends its whole sign-off run on the build of ``runs/clean_rebuild.rst`` in SIGNOFF PASS. ``triglav_rbn`` was read first on the build of ``runs/top_join.rst``, and again after it was rebuilt with its clock tree balanced to the partition (``runs/clock_balance.rst``), where its whole run ends in SIGNOFF OPEN with only the two drop items under ``tool:`` rows. We read the worst paths and pins of every class on those final databases, to record what limits each margin now and what would give more if it were needed. The top's rebuild is the one change made from these readings. No target, budget or bound was changed.
 
 Sessions
 --------
@@ -20,7 +20,7 @@ Sign-off reads the database in OpenROAD, and two things had to be matched in pla
 - The SDC joins hierarchy levels with ``?``, which never matches the escaped ``/`` of a flattened name in sta. The session reads a run-time copy with ``/``, as ``scripts/flat_timing.tcl`` does.
 - ``at_mean_arrival`` leaves blocks out of the mean clock arrival and finds them in OpenROAD's database. Without that database, the first session of the top counted ``u_core/core_clk`` and ``u_core/tck`` as register clock pins, took ``u_stream/u_output_buffer/out_data[28]`` and ``u_sib/u_core_reset_track/sync`` as reference pins in place of ``u_clock_enable_sync/q`` and ``u_tck_reset_sync/meta``, and read setup +0.148304 ns at slow against sign-off's +0.135815 ns. The script now names the two block masters to sign-off's ``sdc.tcl``, which the SDC sources, and the reference pins are sign-off's.
 
-With that, every worst slack equals ``report.json`` of sign-off's run to the femtosecond, and so does the worst slack of every check at every endpoint against sign-off's ``sta.tsv`` (299,012 checks in the 14 sessions, largest difference 0):
+With that, every worst slack equals ``report.json`` of sign-off's run to the femtosecond, and so does the worst slack of every check at every endpoint against sign-off's ``sta.tsv`` (299,012 checks in the 14 sessions on the builds of ``runs/clean_rebuild.rst`` and ``runs/top_join.rst``, largest difference 0). The top's rows below are from the same script on the rebuild of ``runs/clock_balance.rst``:
 
 =========== ========== ====== ============ ============
 Level       Mode       Corner Setup (ns)   Hold (ns)
@@ -31,14 +31,14 @@ rbn_core    mbist      slow   +0.014738    +0.037640
 rbn_core    func_on    fast   +3.095828    +0.029276
 rbn_core    scan_shift fast   +3.095822    +0.029264
 rbn_core    mbist      fast   +3.095828    +0.029276
-triglav_rbn func_on    slow   +0.135815    +0.396241
-triglav_rbn func_off   slow   +0.135815    +0.396241
-triglav_rbn scan_shift slow   +3.549216    +0.396211
-triglav_rbn mbist      slow   +0.135815    +0.396241
-triglav_rbn func_on    fast   +3.803007    +0.033951
-triglav_rbn func_off   fast   +3.803007    +0.125195
-triglav_rbn scan_shift fast   +9.278093    +0.033951
-triglav_rbn mbist      fast   +3.803007    +0.033951
+triglav_rbn func_on    slow   +1.568631    +0.399966
+triglav_rbn func_off   slow   +1.568631    +0.399966
+triglav_rbn scan_shift slow   +3.576037    +0.399935
+triglav_rbn mbist      slow   +1.568631    +0.399966
+triglav_rbn func_on    fast   +4.155770    +0.126360
+triglav_rbn func_off   fast   +4.155770    +0.126360
+triglav_rbn scan_shift fast   +9.285941    +0.126360
+triglav_rbn mbist      fast   +4.155770    +0.126360
 =========== ========== ====== ============ ============
 
 The kit's bank view is read as shipped. Sign-off's run-time copy differs from it only in the ``A_DOUT`` limit (64 fF in place of 6.4e-14 pF), so timing is the same, and the 768 ``A_DOUT`` pins were read against 64 fF by hand.
@@ -114,19 +114,28 @@ A ``buf_1`` drives eight loads and 169 fF, and a ``nor3_1`` six loads at 1.15 ns
 Top
 ~~~
 
-Setup of ``triglav_rbn`` at slow is +0.136 ns from ``s_axis_tvalid`` into ``u_stream/u_input_buffer/skid_data[45]`` (budget 4.4 ns), and the next nine are the same input into other bits of that register (+0.392 to +0.644 ns). The path carries six ``dlygate4sd3_1`` hold cells (``hold2780``, ``hold2984``, ``hold2704`` to ``hold2707``), 3.82 ns of its delay at slow. The flow repairs hold on the stream inputs against a minimum input delay of -0.5 ns, for flat timing (``constraints/triglav_rbn.sdc``, flow mode). The shortest path from ``s_axis_tvalid`` to the same register passes three of these cells and holds +1.006 ns at fast against sign-off's minimum of 0 ns, about +0.5 ns against the flow's. Which other endpoints need ``hold2984``, ``hold2704`` and ``hold2705`` was not read. In scan shift the worst is the ``reg_busy`` crossing above (+3.549 ns).
+On the build of ``runs/top_join.rst`` the top's setup at slow was +0.136 ns, from ``s_axis_tvalid`` into ``u_stream/u_input_buffer/skid_data[45]`` (budget 4.4 ns). That path carried six ``dlygate4sd3_1`` hold cells, 3.82 ns of its delay at slow, which the flow had put there by repairing hold on the stream inputs against a minimum input delay of -0.5 ns for flat timing. The -0.5 ns stood for the gap between the shell's clock arrival and the partition's (Specification, section Clock trees). That gap came from the top's clock tree step, which was the cheap cause, and ``runs/clock_balance.rst`` closes it and repairs against -0.2 ns. On that build the top's setup at slow is +1.569 ns, from ``m_axis_tready`` into ``u_stream/u_output_buffer/skid_data[53]``, through one hold cell:
+
+::
+
+                              5.0000   10.0936 v input external delay
+     1    0.0034    0.0280    0.0042   10.0977 v m_axis_tready (in)
+     1    0.0040    0.0634    0.6208   10.7185 v hold2644/X (sg13g2_dlygate4sd3_1)
+                                        1.5686   slack (MET)
+
+In scan shift the worst is the ``reg_busy`` crossing above (+3.576 ns).
 
 Hold
 ----
 
 ``rbn_core`` holds +0.029 ns at fast, on the bank interface: the BIST address register ``bist_addr_q[7]`` of ``g_bank[5]``, which the late branch clocks after its engine (+0.0293 ns), then ``A_BIST_DIN[62]`` of ``g_bank[0]`` (+0.0301 ns), ``A_DIN[60]`` of ``g_bank[5]`` (+0.0305 ns) and seven more ``A_DIN`` and ``A_BIST_DIN`` pins within 0.003 ns. At slow the worst is +0.038 ns, a scan link from ``g_bank[3]`` ``bist_din_q[63]`` to ``g_bank[5]`` ``wdata_q[0]/SCD`` through ``hold25661``. The ECO repairs hold to 0.03 ns (``flow/backend/eco.tcl``), so these are at the repair target and no path is short of it on its own.
 
-The top holds +0.034 ns at fast, from the partition's ``m_axis_tdata[44]`` into ``u_stream/u_output_buffer/skid_data[44]``, with nine more ``m_axis`` bits into that register at +0.035 to +0.052 ns. With the core off (``func_off``) it is +0.125 ns, from ``ahb_hwdata[7]`` into ``u_ahb/timeout[7]``, and at slow +0.396 ns, ``u_seq/u_ack_sync/q`` to ``scan_lockup_1_2``.
+The top held +0.034 ns at fast on the build of ``runs/top_join.rst``, from the partition's ``m_axis_tdata[44]`` into ``u_stream/u_output_buffer/skid_data[44]``, where the partition launched about 0.46 ns ahead of the shell's capture. With the trees balanced the top holds +0.126 ns at fast in every mode, from ``ahb_hwdata[7]`` into ``u_ahb/timeout[7]``, and +0.400 ns at slow. Flat, hold stays at the partition's +0.029 ns.
 
 Electrical
 ----------
 
-No pin is over a limit in any mode or corner at either level. The worst at slow:
+No pin is over a limit in any mode or corner at either level. The worst at slow, for the top on the build of ``runs/clock_balance.rst`` (on that of ``runs/top_join.rst`` they were ``partition_diode_230/A`` at 1.528 ns and ``out_data[49]`` at 243.1 fF):
 
 =========== ============ =============================================================== ====================
 Level       Check        Pin                                                             Value (limit)
@@ -135,9 +144,9 @@ rbn_core    slew         ``g_bank[9].u_slice/u_bank/u_sram/A_ADDR[9]``          
 rbn_core    capacitance  ``u_scheduler/cmd_write_data[19]$_DFF_PN0_/Q``                  273.8 fF (300)
 rbn_core    capacitance  ``g_bank[10].u_slice/u_bank/u_sram/A_DOUT[19]``                 12.7 fF (64)
 rbn_core    fanout       3,595 drivers, clock tree leaves among them                     8 (8)
-triglav_rbn slew         ``partition_diode_230/A``                                       1.528 ns (2.507)
-triglav_rbn capacitance  ``u_stream/u_input_buffer/out_data[49]$_DFFE_PN0P_/Q``          243.1 fF (300)
-triglav_rbn fanout       288 drivers                                                     8 (8)
+triglav_rbn slew         ``partition_diode_247/A``                                       1.529 ns (2.507)
+triglav_rbn capacitance  ``place2282/X``                                                 242.9 fF (300)
+triglav_rbn fanout       289 drivers                                                     8 (8)
 =========== ============ =============================================================== ====================
 
 Fanout leaves out antenna diodes, as sign-off does: ``u_ijtag/place17820`` has 8 loads and 24 diodes. At fast the partition's worst slew is 0.190 of 0.380 ns on the same bank pin.
@@ -171,12 +180,16 @@ The top reads 0.272% on VDD (3.26 mV at ``hold2903``, (17.0, 831.9) um, west of 
 Clock trees
 -----------
 
-The clock figures are given by the flat-timing run.
+Flat timing now measures each clock's insertion delay from the block's ports, the skew at every interface, each bank's late branch and the gap between the levels' mean arrivals (``scripts/clock_trees.tcl``). Its figures on the build of ``runs/clock_balance.rst`` are in the Specification, section Clock trees. What limits each:
+
+- ``core_clk`` spreads over 1.639 ns at slow across the block, by design: the banks' clock pins are the earliest sinks and their late branches the latest. Bank 4's branch is 1.31 to 1.34 ns late against about 0.8 ns for the others, which costs nothing at present.
+- The shell's and the partition's mean arrivals now agree to 0.056 ns at slow on ``core_clk`` and 0.010 ns on ``tck``. Before the rebuild they were 0.809 and 0.854 ns apart.
+- The ``ijtag`` port registers spread over 0.294 ns at slow, the partition's own ``tck`` tree. The 22 ns budgets of that interface leave this without effect.
 
 Candidates
 ----------
 
-None of these was applied. The estimates are read from the reports above and were not checked by a build.
+None of these was applied. The estimates are read from the reports above and were not checked by a build. One more, fewer hold cells on ``s_axis_tvalid``, was made at its cause in the top's clock tree (``runs/clock_balance.rst``).
 
 ========================================= ======================================== ================================================
 Change                                    Evidence                                 Expected effect and cost
@@ -195,8 +208,6 @@ Bank input registers at their pins        slew 0.549 of 0.595 ns, address nets u
                                           to 964 um                                hold +0.03 ns
 Diode at the two flops                    ratios 202.1 and 200.3, no diode on      ``antenna-strict`` under 200, or a shorter scan
                                           either flop's inputs                     link for the packer's flop
-Fewer hold cells on ``s_axis_tvalid``     six cells, 3.82 ns, on the top's worst   more setup at the top, with flat hold to be read
-                                          setup path                               again
 ========================================= ======================================== ================================================
 
 The bank order against the tap chain is a departure from the plan rather than a candidate. The other order starts the chain at the bank farthest from the hub, and its effect on the tap path was not measured.
@@ -205,7 +216,7 @@ Not read
 --------
 
 - The typical corner, except for sign-off's figures in ``report.json``.
-- Flat timing was not run again. Its figures above come from ``build/flat/final`` of ``runs/top_join.rst``.
-- DRC, the antenna decks and the drop were not run again. Their figures come from ``report.json``, the voltage files and ``build/own/antenna`` of those runs.
+- Flat timing was run again only on the build of ``runs/clock_balance.rst``. The figures of the sections on the partition come from ``build/flat/final`` of ``runs/top_join.rst``, whose partition is the same.
+- DRC, the antenna decks and the drop of the partition were not run again. Their figures come from ``report.json``, the voltage files and ``build/own/antenna`` of those runs. The top's are in ``runs/clock_balance.rst``.
 - The endpoints behind the top's shared hold cells, and which input of ``g_bank[8]``'s ``addr_q[10]`` has the antenna marker.
 - The arcs of the partition's Liberty view: ``report_lib_cell rbn_core`` crashed sta after the session's reports had been written.

@@ -21,6 +21,7 @@ electrical_pass    triglav_rbn sign-off     +0.136   0.000    +0.034 0        1 
 clean_rebuild      rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 clean_rebuild      triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
 top_join           triglav_rbn sign-off     +0.136   0.000    +0.034 0        0            94,106
+clock_balance      triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -38,4 +39,26 @@ Records:
 - ``electrical_pass.rst``: slew and capacitance repaired in the ECO rounds, the partition's whole run that passes, and the top's whole run, which fails drop and DRC.
 - ``clean_rebuild.rst``: both levels rebuilt from an empty build folder, the partition's whole run that passes again, the slit at the shell's joined VSS stripe, and the top's drop traced to sign-off's model of the partition.
 - ``top_join.rst``: the top built again with the shell's VSS stripe joined to the partition's by bridges, its whole run (DRC clean, drop open under the tool rows), the own checks and flat timing on that build.
+- ``clock_balance.rst``: the top's clock tree balanced to the partition's mean arrival, with the gate's output buffered, its whole run (drop open under the tool rows), the own checks and the clock figures of flat timing on that build.
+- ``closure.rst``: the worst paths and pins of each class at both levels, what limits each and what would be tried next.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
+
+Open items, by class, with the best figure and the run that gave it:
+
+========= ============================================================================== ====================================
+Class     Item                                                                           Run
+========= ============================================================================== ====================================
+Tool      top drop on VDD_SW 2.43% and VSS 1.64% in sign-off, with the partition at one  ``clock_balance``
+          node; make ir-levels stands in with VDD 0.262%, VSS 0.217%, VDD_SW 0
+Tool      the top's views: clock tree arcs of ``core_clk`` and ``tck`` hold the          ``clock_balance``
+          partition's pin alone; no derates, outputs with their late delay only
+Margin    partition setup +0.015 ns on the ``reg_busy`` port budget, +0.062 ns register  ``clean_rebuild``
+          to register; hold +0.029 ns at fast
+ECO       one hold buffer of the top's second ECO round, judged by sign-off alone        ``clock_balance``
+          (passed)
+Antenna   four gates at 200.3 and 202.1 in ``make antenna-strict`` (limit 200, stands to ``clock_balance``
+          220), on two flops inside the partition
+Floorplan the bank order runs the tap chain from the hub eastward; bank 4's late branch  ``closure``
+          is 1.31 ns
+Mutants   ten survivors; 28 of 30 at each level, 18 and 16 of 20 control mutants         ``clean_rebuild``, ``clock_balance``
+========= ============================================================================== ====================================

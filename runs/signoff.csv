@@ -36,16 +36,16 @@ triglav_rbn,bench_steady_end_ns,543524
 triglav_rbn,bench_steady_start_ns,334841
 triglav_rbn,bench_sustained_stall_cycles,0
 triglav_rbn,bench_timeout_request_cycles,41
-triglav_rbn,cell_area_um2,94105.7
+triglav_rbn,cell_area_um2,87352.5
 triglav_rbn,core_area_um2,1.32746e+07
 triglav_rbn,die_area_um2,1.33549e+07
 triglav_rbn,excepted_endpoints,2473
 triglav_rbn,exceptions,36
-triglav_rbn,hold_slack_ns,0.033951
+triglav_rbn,hold_slack_ns,0.12636
 triglav_rbn,max_delays_ns,94.444
 triglav_rbn,period_ns,11.111
-triglav_rbn,power_mw,83.0689
-triglav_rbn,setup_slack_ns,0.135815
+triglav_rbn,power_mw,82.7629
+triglav_rbn,setup_slack_ns,1.56863
 triglav_rbn,synth_cells,3535
 triglav_rbn,timed_endpoints,7449
-triglav_rbn,wire_length_um,477473
+triglav_rbn,wire_length_um,471214
