@@ -11,24 +11,7 @@ proc setting {name default} {
 set top_odb [setting TOP_ODB $root/build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base/6_final.odb]
 set core_odb [setting CORE_ODB $root/build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.odb]
 
-set failures 0
-
-proc result {passed name detail} {
-  global failures
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-
-# A check that stops on an error is a failure.
-proc check {name body} {
-  if {[catch {uplevel #0 $body} message]} {
-    result 0 $name "cannot run: $message"
-  }
-}
+source [file join $root scripts check_procs.tcl]
 
 proc um {block dbu} {
   return [expr {double($dbu) / [$block getDbUnitsPerMicron]}]

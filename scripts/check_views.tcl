@@ -3,24 +3,7 @@ set netlist $::env(VIEW_NETLIST)
 puts "View: $view"
 puts "Netlist: $netlist"
 
-set failures 0
-
-proc result {passed name detail} {
-  global failures
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-
-# A check that stops on an error is a failure.
-proc check {name body} {
-  if {[catch {uplevel #0 $body} message]} {
-    result 0 $name "cannot run: $message"
-  }
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 proc finish {} {
   global failures
@@ -74,22 +57,7 @@ proc netlist_ports {path module} {
 }
 
 # SUPPLY TAPS
-proc supply_taps {path} {
-  set taps {}
-  set channel [open $path]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^sources\.(\w+)\s*=\s*\[(.*)\]$} $line -> net points]} {
-      foreach {- layer x y} [regexp -all -inline {\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $points] {
-        dict lappend taps $net [list $layer $x $y]
-      }
-    }
-  }
-  close $channel
-  if {![dict size $taps]} {
-    error "no supply taps in $path"
-  }
-  return $taps
-}
+source [file join [file dirname [info script]] .. flow scripts power_taps.tcl]
 
 # The view's signal pins, {pin direction}, against the netlist's ports:
 # names, directions and bus widths. A bus of the view lists its width in
@@ -152,7 +120,7 @@ proc compare_ports {pins {widths {}}} {
 
 set taps {}
 check {supply taps} {
-  set taps [supply_taps $::env(VIEW_TAPS)]
+  set taps [read_power_taps $::env(VIEW_TAPS)]
 }
 
 if {[string match *.lef $view]} {

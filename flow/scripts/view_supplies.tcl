@@ -2,19 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # TAPS
-set taps {}
-set channel [open $::env(VIEW_TAPS)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^sources\.(\w+)\s*=\s*\[(.*)\]$} $line -> net points]} {
-    foreach {- layer x y} [regexp -all -inline {\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $points] {
-      dict lappend taps $net [list $layer $x $y]
-    }
-  }
-}
-close $channel
-if {![dict size $taps]} {
-  error "no supply taps in $::env(VIEW_TAPS)"
-}
+source [file join [file dirname [info script]] power_taps.tcl]
+set taps [read_power_taps $::env(VIEW_TAPS)]
 
 # LIBERTY
 # The timing model lists the supply ports as plain inputs. Each becomes a
