@@ -185,10 +185,13 @@ scan-flush-bad:
 	! OUT=$(SIMCHECKS)/scan_flush_bad scripts/scan_flush.sh core $(SIMCHECKS)/cases/rbn_core_cut.v $(CORE_CHAINS)
 	test "$$(grep -c '^FAIL' $(SIMCHECKS)/scan_flush_bad/scan_flush.log)" = 1
 	grep -q '^FAIL chain 3:' $(SIMCHECKS)/scan_flush_bad/scan_flush.log
-	sed -f tests/cases/sequencer_test_mode.sed $(SIMCHECKS)/scan_flush_top/triglav_rbn.v > $(SIMCHECKS)/cases/triglav_rbn_seq.v
+	awk -f tests/cases/sequencer_test_mode.awk $(SIMCHECKS)/scan_flush_top/triglav_rbn.v \
+	  $(SIMCHECKS)/scan_flush_top/triglav_rbn.v > $(SIMCHECKS)/cases/triglav_rbn_seq.v
 	! cmp -s $(SIMCHECKS)/scan_flush_top/triglav_rbn.v $(SIMCHECKS)/cases/triglav_rbn_seq.v
-	! OUT=$(SIMCHECKS)/scan_flush_top_bad scripts/scan_flush.sh top $(SIMCHECKS)/cases/triglav_rbn_seq.v $(SIMCHECKS)/scan_flush_core/rbn_core.v $(CORE_CHAINS)
+	! OUT=$(SIMCHECKS)/scan_flush_top_bad scripts/scan_flush.sh top $(SIMCHECKS)/cases/triglav_rbn_seq.v \
+	  $(SIMCHECKS)/scan_flush_core/rbn_core.v $(CORE_CHAINS) $(TOP_CHAINS)
 	grep -q '^FAIL shell holds' $(SIMCHECKS)/scan_flush_top_bad/scan_flush.log
+	! grep '^FAIL chain' $(SIMCHECKS)/scan_flush_top_bad/scan_flush.log
 
 power-sim:
 	scripts/power_sim.sh $(TOP_NETLIST) $(CORE_NETLIST)

@@ -26,7 +26,7 @@ It asserts that:
 - at the top, ``pwr_sw_req`` is 1 and the core's ``core_rst_n`` and ``ijtag_rst_n`` pins are 1 at every clock edge and every change of the shift (review finding R7);
 - a chain that no report lists keeps its ``scan_out`` at 0, and is then printed as a NOTE, not as a pass.
 
-Two bad inputs show that it fails. ``tests/cases/scan_cut_chain.sed`` feeds the head of core chain 3 from ``scan_in[2]``, and ``tests/cases/sequencer_test_mode.sed`` ties the sequencer's ``test_mode`` input to 0 in the top's netlist.
+Two bad inputs show that it fails. ``tests/cases/scan_cut_chain.sed`` feeds the head of core chain 3 from ``scan_in[2]``, and ``tests/cases/sequencer_test_mode.awk`` ties the sequencer's ``test_mode`` input to 0 in the top's netlist: the pin of the instance ``u_seq`` in a synthesized netlist, or in a flat one each connection of a ``u_seq/`` cell to the ``test_mode`` port or a buffer behind it. ``make scan-flush-bad`` runs both on the netlists of the last ``make scan-flush``, and asks that the first fail chain 3 alone and the second fail the shell's hold with every chain passing. Its first form, a ``sed`` script that matched only the synthesized netlist's ``u_seq`` instance, left the final flat netlist unchanged, so the target stopped on the release build of ``runs/release_1_0.rst``; the script above replaced it.
 
 ================================================ ========= ===================================================== ========
 Netlist                                          Chains    Result                                                Icarus
@@ -39,6 +39,9 @@ core under ``u_core``                                      chains 0 and 1 not st
 mode                                                       samples), the chains pass
 ``rbn_core`` final (``6_final.odb``)             8         PASS, 7,695 flops, 1,048 shifts                       78 s
 ``triglav_rbn`` final, with the final core       2 + 8     PASS, 8,286 flops, 1,048 shifts, the shell holds      103 s
+``rbn_core`` final, chain 3 cut (release 1.0)    8         FAIL chain 3 (pattern never seen), the rest pass      59 s
+``triglav_rbn`` final, sequencer out of test     2 + 8     FAIL shell holds (broken at 835 samples), all ten     65 s
+mode (release 1.0)                                         chains pass
 ================================================ ========= ===================================================== ========
 
 The final rows come from ``make own-checks`` targets on the first full pass (``runs/first_pass.rst``). What it leaves out:

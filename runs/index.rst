@@ -22,6 +22,8 @@ clean_rebuild      rbn_core    sign-off     +0.015   0.000    +0.029 0        0 
 clean_rebuild      triglav_rbn sign-off     +0.136   0.000    +0.034 0        1            94,106
 top_join           triglav_rbn sign-off     +0.136   0.000    +0.034 0        0            94,106
 clock_balance      triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
+release_1_0        rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
+release_1_0        triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -41,6 +43,7 @@ Records:
 - ``top_join.rst``: the top built again with the shell's VSS stripe joined to the partition's by bridges, its whole run (DRC clean, drop open under the tool rows), the own checks and flat timing on that build.
 - ``clock_balance.rst``: the top's clock tree balanced to the partition's mean arrival, with the gate's output buffered, its whole run (drop open under the tool rows), the own checks and the clock figures of flat timing on that build.
 - ``closure.rst``: the worst paths and pins of each class at both levels, what limits each and what would be tried next.
+- ``release_1_0.rst``: release 1.0, ``make signoff`` and ``make handoff`` on ``3295f6b`` from a clean clone into an empty build folder: stage times, each level's whole run, the own checks and their bad cases, the views read back and the hand-off set. ``release_1_0_manifest.tsv`` is that set's manifest (written by ``scripts/handoff.sh``).
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 
 Open items, by class, with the best figure and the run that gave it:
@@ -48,17 +51,17 @@ Open items, by class, with the best figure and the run that gave it:
 ========= ============================================================================== ====================================
 Class     Item                                                                           Run
 ========= ============================================================================== ====================================
-Tool      top drop on VDD_SW 2.43% and VSS 1.64% in sign-off, with the partition at one  ``clock_balance``
+Tool      top drop on VDD_SW 2.43% and VSS 1.64% in sign-off, with the partition at one  ``clock_balance``, ``release_1_0``
           node; make ir-levels stands in with VDD 0.262%, VSS 0.217%, VDD_SW 0
-Tool      the top's views: clock tree arcs of ``core_clk`` and ``tck`` hold the          ``clock_balance``
+Tool      the top's views: clock tree arcs of ``core_clk`` and ``tck`` hold the          ``clock_balance``, ``release_1_0``
           partition's pin alone; no derates, outputs with their late delay only
-Margin    partition setup +0.015 ns on the ``reg_busy`` port budget, +0.062 ns register  ``clean_rebuild``
+Margin    partition setup +0.015 ns on the ``reg_busy`` port budget, +0.062 ns register  ``clean_rebuild``, ``release_1_0``
           to register; hold +0.029 ns at fast
-ECO       one hold buffer of the top's second ECO round, judged by sign-off alone        ``clock_balance``
+ECO       one hold buffer of the top's second ECO round, judged by sign-off alone        ``clock_balance``, ``release_1_0``
           (passed)
-Antenna   four gates at 200.3 and 202.1 in ``make antenna-strict`` (limit 200, stands to ``clock_balance``
+Antenna   four gates at 200.3 and 202.1 in ``make antenna-strict`` (limit 200, stands to ``clock_balance``, ``release_1_0``
           220), on two flops inside the partition
 Floorplan the bank order runs the tap chain from the hub eastward; bank 4's late branch  ``closure``
           is 1.31 ns
-Mutants   ten survivors; 28 of 30 at each level, 18 and 16 of 20 control mutants         ``clean_rebuild``, ``clock_balance``
+Mutants   ten survivors; 28 of 30 at each level, 18 and 16 of 20 control mutants         ``release_1_0``
 ========= ============================================================================== ====================================

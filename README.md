@@ -4,11 +4,11 @@ The flying-focal-spot rebinner of a CT acquisition processor. It takes the readi
 
 ![triglav_rbn](doc/images/triglav_rbn_gds.png)
 
-The whole block from its GDS, 7,336 x 1,820 um, with `rbn_core` and the banks merged in and the supply grid (Metal5, TopMetal1, TopMetal2) left out (`make picture-gds` on the build of `runs/clock_balance.rst`). The shell is the 280 um strip at the west end, beside the partition's hub, and the twelve banks stand in two rows of six with their pins facing the central channel. `doc/images/rbn_core_routed.png` and `doc/images/triglav_rbn_routed.png` show each level's routed database.
+The whole block from its GDS, 7,336 x 1,820 um, with `rbn_core` and the banks merged in and the supply grid (Metal5, TopMetal1, TopMetal2) left out (`make picture-gds` on the build of `runs/clock_balance.rst`; the release build gives the same picture, pixel for pixel). The shell is the 280 um strip at the west end, beside the partition's hub, and the twelve banks stand in two rows of six with their pins facing the central channel. `doc/images/rbn_core_routed.png` and `doc/images/triglav_rbn_routed.png` show each level's routed database.
 
 ## Results
 
-Figures of `rbn_core` come from the rebuild from an empty build folder (`runs/clean_rebuild.rst`, RTL of `72a23d9`). Figures of `triglav_rbn`, of the clock trees and of the own checks come from the top rebuilt on that partition with its clock tree balanced to it (`runs/clock_balance.rst`, flow of `7326d01`).
+Every figure comes from the release 1.0 run (`runs/release_1_0.rst`): `make signoff` and `make handoff` at `NUM_CORES=8` on commit `3295f6b`, from a clean clone into an empty build folder. The run repeated the figures of the builds before it exactly: `rbn_core` those of `runs/clean_rebuild.rst` and `triglav_rbn`, the clock trees and the own checks those of `runs/clock_balance.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -43,9 +43,13 @@ The clock figures are arrivals from the block's ports without OCV derates, on bo
 
 ## Status
 
-`rbn_core` is signed off: its whole sign-off run on the rebuild from an empty build folder ends in SIGNOFF PASS (`runs/clean_rebuild.rst`). The top is not signed off. Rebuilt with its clock tree balanced to the partition (`runs/clock_balance.rst`), it ends its whole run in SIGNOFF OPEN: 29 checks passed, DRC, LVS and timing among them, and only the drop is open. The drop on VDD_SW and VSS stands in `signoff/pending` as two `tool:` rows, since sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. `make ir-levels` gives the top's own drop in its place (0.26% on VDD, 0.22% on VSS, 0 on VDD_SW, against 0.4%). Every own check passes on that build.
+Release 1.0 is commit `3295f6b`. `make signoff` and `make handoff` ran on it to the end from a clean clone into an empty build folder, in 2 h 42 min at `NUM_CORES=8` (`runs/release_1_0.rst`).
 
-The figures above come from builds of the committed flow, in a build folder carried over from earlier runs. Release 1.0 is not built yet: it is `make signoff` and `make handoff` at `NUM_CORES=8` from a clean clone into an empty build folder, and its record will replace these figures where they move.
+`rbn_core` is signed off: its whole sign-off run in the release ends in SIGNOFF PASS.
+
+The top, `triglav_rbn`, is not signed off. Its whole run ends in SIGNOFF OPEN: 30 checks passed, DRC, LVS and timing among them, and only the drop is open. The drop on VDD_SW (2.43%) and VSS (1.64%) stands in `signoff/pending` as two `tool:` rows, against a limit of 0.4%. Sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. In their place stands `make ir-levels`, the top's own metal: 0.26% on VDD, 0.22% on VSS and 0 on VDD_SW, against 0.4%. The top stays not signed off for as long as those rows stand.
+
+Every own check passes on the release build, and each one's bad case fails as it must. The top case of `make scan-flush-bad` was rewritten after the release run, since its first form matched only a synthesized netlist (`runs/release_1_0.rst`, section Bad cases). The hand-off set of both levels is `build/handoff/` after `make handoff`; its manifest from the release is `runs/release_1_0_manifest.tsv`.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
@@ -87,18 +91,18 @@ Each timing view is written in a session of its own from the extraction. Sign-of
 The open items stand in `signoff/pending` where sign-off fails them, in `runs/index.rst` and here, by class.
 
 Tool
-- Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports (1.64% on VSS). That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows (best figures in `runs/clock_balance.rst`), and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
+- Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports (1.64% on VSS). That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows (best figures in `runs/clock_balance.rst`, the same in `runs/release_1_0.rst`, where sign-off 1.6d still draws the node), and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
 - The top's timing views hold the partition's clock pin alone in the `min_clock_tree_path` and `max_clock_tree_path` arcs of `core_clk` and `tck` (0.578 and 0.228 ns at slow), and miss every register behind it. The integration notes give the measured insertion delays in their place. The views also leave out the constraints' derates and give each output its late delay only, which the notes state with the margins they cost.
 
 Margin
-- The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps (`runs/clean_rebuild.rst`). `runs/closure.rst` lists what limits it and what would be tried next.
+- The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps (`runs/clean_rebuild.rst`, the same in `runs/release_1_0.rst`). `runs/closure.rst` lists what limits it and what would be tried next.
 - Hold at fast is 29 ps in the partition, at the ECO's repair target of 30 ps.
 
 ECO
-- The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On the top's build of `runs/clock_balance.rst` the second round put in one hold buffer, which the top's whole run passed.
+- The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the second round is judged by sign-off alone. On the top's build of `runs/clock_balance.rst`, and again in the release, the second round put in one hold buffer, which the top's whole run passed.
 
 Antenna
-- `make antenna-strict` runs a stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, and lets a metal ratio stand up to 1.1 times the limit of 200. On the top's GDS of `runs/clock_balance.rst` it passes with four gates over 200, all inside the partition: two of the flop `u_packer/m_axis_tlast` at 202.1 from Metal2 and two of `g_bank[8].u_slice/u_bank/addr_q[10]` at 200.3 from Metal3, the same two nets as on every build of this partition, and none at the partition's edge. Sign-off's antenna check passes them. Fixing them needs another routing round of the partition.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck, which counts a diode only where the metal below it already joins the gate, and lets a metal ratio stand up to 1.1 times the limit of 200. On the top's GDS of `runs/clock_balance.rst` and of the release it passes with four gates over 200, all inside the partition: two of the flop `u_packer/m_axis_tlast` at 202.1 from Metal2 and two of `g_bank[8].u_slice/u_bank/addr_q[10]` at 200.3 from Metal3, the same two nets as on every build of this partition, and none at the partition's edge. Sign-off's antenna check passes them. Fixing them needs another routing round of the partition.
 
 Floorplan
 - `flow/rbn_core/macros.tcl` places the banks from the hub in the order of their instance names, while the tap chain of `rbn_core.sv` numbers its links from the east end, so the chain runs from the hub eastward and the lane's cells sit in the channel rather than in the hub (`runs/closure.rst`). Its paths have over 5.6 ns, and the other order was not tried.
