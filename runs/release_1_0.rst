@@ -151,6 +151,16 @@ Target                      Result
 
 The top case of ``scan-flush-bad`` is now ``tests/cases/sequencer_test_mode.awk``, which ties the sequencer's ``test_mode`` in either form of the netlist. Run again on the release build (``TOP_CHAINS`` as in ``make signoff``), the target passes: the core with chain 3 cut fails chain 3 alone, and the top with the sequencer out of test mode fails the shell's hold at 835 samples while all ten chains pass. The change is to the bad case and the Makefile target only; release 1.0 itself is ``3295f6b``.
 
+After the release
+-----------------
+
+A bench run for one of the two control mutants that survive at ``rbn_core``, the BIST fail flag cleared in every cycle (``rtl/rbn_bist_engine.sv`` line 205), was written and tried, and then taken out. It bound a module into the bank macro's model that held one cell of each bank at 0, at a different word and bit in each bank, and ran a march on every bank with the fault and one without it. ``signoff run --only design,bench,coverage,mutants,gatesim -j 4`` at each level, on the release build with that bench:
+
+- bench 17 of 17 at ``rbn_core`` and 18 of 18 at the top; gate-level runs 26 of 26 at each level, on the synthesized and the final netlists;
+- ``rbn_core`` mutants 28 of 30 and 19 of 20 control (the flag's mutant caught); the top's unchanged at 28 of 30 and 16 of 20;
+- coverage 100% without the exclusion of the engine's mismatch branch: 778 lines and 291 branches at ``rbn_core``, 1,017 and 412 at the top;
+- design failed at both levels, on ``bench/runs`` (13 runs, at most 12) and ``bench/inside`` (the ``bind`` reaches inside the design). The bench may not reach inside the design, so the run cannot stand, and the mutant stays a survivor.
+
 Not checked
 -----------
 

@@ -109,7 +109,7 @@ Floorplan
 - Bank 4's late branch clocks its interface registers 1.31 to 1.34 ns after its `A_CLK` at slow, against about 0.8 ns planned, since its delay cells were sized on the placed estimate. Its paths meet timing.
 
 Mutants
-- Mutants that survive the bench (both bars are met, and each was read for a test that could catch it): `ahb_hrdata` outside a read data phase, which AHB-Lite leaves undefined; the core clock enable's synchronizer, whose only effects are the gated clock running during the core's reset and a ready one cycle later, at a time that the specification does not fix; a lane's tap return stage (one at each level), which needs two cycles between a sample's first and last grant, and the writer never blocks one bank two cycles running with one lane; the BIST engine's wind-down, two cycles shorter; the core registers' read data following the register after the acknowledge, within the same transfer; the packer's view count wrapping at 2048, which takes 2048 views (about 140 ms of simulation); the writer's error length without reset, which is loaded on the first edge while the core is still in reset; a bank's read column taken without a hit, which only a second lane would use; and the BIST fail flag, which no bench run can set since the macro model has no fault.
+- Mutants that survive the bench (both bars are met, and each was read for a test that could catch it): `ahb_hrdata` outside a read data phase, which AHB-Lite leaves undefined; the core clock enable's synchronizer, whose only effects are the gated clock running during the core's reset and a ready one cycle later, at a time that the specification does not fix; a lane's tap return stage (one at each level), which needs two cycles between a sample's first and last grant, and the writer never blocks one bank two cycles running with one lane; the BIST engine's wind-down, two cycles shorter; the core registers' read data following the register after the acknowledge, within the same transfer; the packer's view count wrapping at 2048, which takes 2048 views (about 140 ms of simulation); the writer's error length without reset, which is loaded on the first edge while the core is still in reset; a bank's read column taken without a hit, which only a second lane would use; and the BIST fail flag, which no bench run can set since the kit's macro model has no fault. A thirteenth bench run that bound a stuck-at-0 cell into each bank's model (`bind` on the macro, the cell written through the model's array) was tried after the release: every bank then ended its march with `FAIL` and its word in `FAIL_ADDR`, it caught this mutant at `rbn_core` (19 of 20 control mutants), reached the engine's mismatch branch without its coverage exclusion, and passed the RTL and gate-level runs at both levels (`runs/release_1_0.rst`, section After the release). Sign-off's design check fails it, since the bench may not reach inside the design (`bench/inside`, the `bind`) and has twelve runs at most (`bench/runs`), so it was taken out.
 
 Limits and kit
 - No limit was found to misstate the requirements.
