@@ -154,6 +154,9 @@ The top case of ``scan-flush-bad`` is now ``tests/cases/sequencer_test_mode.awk`
 After the release
 -----------------
 
+``signoff run signoff/rbn_core.toml --release -j 6 --out build/signoff_core_release`` on the release build (04:42 to 05:37 UTC) ended ``SIGNOFF PASS rbn_core: 29 passed``, with the release bars applied (``"release": true`` in its report) and the same figures: setup +0.015 ns, hold +0.029 ns, no DRC marker, drop 0.708%, 76.60 mW. As at every run of the partition, its DRC left out the kit's extra rules, which a release of over 10,000 cells does, and density.
+
+
 A bench run for one of the two control mutants that survive at ``rbn_core``, the BIST fail flag cleared in every cycle (``rtl/rbn_bist_engine.sv`` line 205), was written and tried, and then taken out. It bound a module into the bank macro's model that held one cell of each bank at 0, at a different word and bit in each bank, and ran a march on every bank with the fault and one without it. ``signoff run --only design,bench,coverage,mutants,gatesim -j 4`` at each level, on the release build with that bench:
 
 - bench 17 of 17 at ``rbn_core`` and 18 of 18 at the top; gate-level runs 26 of 26 at each level, on the synthesized and the final netlists;
@@ -166,5 +169,5 @@ Not checked
 
 - The top's drop on VDD_SW and VSS: open under the ``tool:`` rows, with ``make ir-levels`` standing in. The top is not signed off.
 - The kit's extra DRC rules on the partition (left out over 10,000 cells, as at every run) and density at both levels.
-- ``signoff run --release`` was not run. The partition has nothing open, and the top's drop items would fail it.
+- ``signoff run --release`` at the top: not run, since its two open drop items would fail it.
 - The typical corner's clock figures: flat timing runs slow and fast.

@@ -45,11 +45,11 @@ The clock figures are arrivals from the block's ports without OCV derates, on bo
 
 Release 1.0 is commit `3295f6b`. `make signoff` and `make handoff` ran on it to the end from a clean clone into an empty build folder, in 2 h 42 min at `NUM_CORES=8` (`runs/release_1_0.rst`).
 
-`rbn_core` is signed off: its whole sign-off run in the release ends in SIGNOFF PASS.
+`rbn_core` is signed off: its whole sign-off run in the release ends in SIGNOFF PASS, and so does a run of it with the release bars (`signoff run --release`).
 
 The top, `triglav_rbn`, is not signed off. Its whole run ends in SIGNOFF OPEN: 30 checks passed, DRC, LVS and timing among them, and only the drop is open. The drop on VDD_SW (2.43%) and VSS (1.64%) stands in `signoff/pending` as two `tool:` rows, against a limit of 0.4%. Sign-off draws the partition's whole current at one node joined to the middle of each of its pin shapes, so each tap's current runs half the partition's height along one of the partition's own stripes. In their place stands `make ir-levels`, the top's own metal: 0.26% on VDD, 0.22% on VSS and 0 on VDD_SW, against 0.4%. The top stays not signed off for as long as those rows stand.
 
-Every own check passes on the release build, and each one's bad case fails as it must. The top case of `make scan-flush-bad` was rewritten after the release run, since its first form matched only a synthesized netlist (`runs/release_1_0.rst`, section Bad cases). The hand-off set of both levels is `build/handoff/` after `make handoff`; its manifest from the release is `runs/release_1_0_manifest.tsv`.
+Every own check passes on the release build. Each one's bad case fails as it must on that build, `make scan-flush-bad` only once its top case was rewritten after the release run: its first form matched only a synthesized netlist and stopped on the final one (`runs/release_1_0.rst`, section Bad cases). The hand-off set of both levels is `build/handoff/` after `make handoff`; its manifest from the release is `runs/release_1_0_manifest.tsv`.
 
 The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes need a reason from a report, a review or a failing test.
 
@@ -59,7 +59,7 @@ The outline comes from the routed cell area of the first pass (`runs/first_pass.
 
     make test
 
-It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone took about 21 minutes on this machine (15 cores).
+It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone with an empty HOME took about 14 minutes on this machine (15 cores, commit `097d952`).
 
 Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` (with the clock tree figures), `make ir-levels` and `make antenna-strict` (about an hour on the top's GDS), and the hand-off targets `make views-top` and `make handoff`. Each check has a `-bad` target that must fail.
 
