@@ -354,8 +354,9 @@ top_views = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_ST
   VIEW_MODE=func_on VIEW_SDC=$(CURDIR)/constraints/triglav_rbn.sdc \
   VIEW_TAPS=$(CURDIR)/flow/triglav_rbn/power_sources.toml \
   ADDITIONAL_TYP_LIBS=$(call results,rbn_core)/final/rbn_core_typ.lib
-view_inputs = VIEW_NETLIST=$(call results,triglav_rbn)/6_final.v \
-  VIEW_ODB=$(call results,triglav_rbn)/6_final.odb VIEW_TAPS=flow/triglav_rbn/power_sources.toml \
+VIEW_RESULTS ?= $(call results,triglav_rbn)
+view_inputs = VIEW_NETLIST=$(VIEW_RESULTS)/6_final.v \
+  VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_TAPS=flow/triglav_rbn/power_sources.toml \
   VIEW_OUT=$(VIEWS_LOGS) TECH_LEF=$(KIT_LEF)/sg13g2_tech.lef SC_LEF=$(KIT_LEF)/sg13g2_stdcell.lef
 check_lef = $(view_inputs) $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 scripts/check_views.tcl
 check_lib = $(view_inputs) $(OPENSTA_EXE) -no_init -no_splash -exit scripts/check_views.tcl
@@ -401,19 +402,22 @@ views-top-bad:
 # README (doc/images/triglav_rbn_gds.png is this picture at 1200 pixels).
 .PHONY: picture-gds
 PICTURE_GDS = build/own/triglav_rbn_gds.png
+PICTURE_SOURCE ?= $(call results,triglav_rbn)/6_final.gds
 
 picture-gds:
 	@mkdir -p $(dir $(PICTURE_GDS))
-	$(PYTHON_EXE) scripts/gds_picture.py $(call results,triglav_rbn)/6_final.gds \
+	$(PYTHON_EXE) scripts/gds_picture.py $(PICTURE_SOURCE) \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PICTURE_GDS) 2400
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command and
-# our own checks on the final databases. It takes hours and runs outside CI.
-# The partition's run goes alongside the top's build and the checks that
-# read only the layouts. The top's run must follow it, since the top's check
-# of its levels reads it, and the checks that read sign-off's parasitics and
-# power come last.
+# Both levels of release 1.0 from the committed files to GDS, the release
+# 1.1 ECO on them, then the sign-off command on the ECO's configurations and
+# our own checks on the ECO's final databases. It takes hours and runs
+# outside CI. The partition's run goes alongside the checks that read only
+# the layouts. The top's run must follow it, since the top's check of its
+# levels reads it, and the checks that read sign-off's parasitics and power
+# come last. The flat crossing check must fail on release 1.0's netlists.
+# The targets signoff-core-run and signoff-top-run sign off release 1.0.
 FINAL_CORE = $(call results,rbn_core)/6_final.odb
 FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
 SIGNOFF_JOBS ?= 7
@@ -431,9 +435,12 @@ TOP_SIGNOFF_JOBS ?= $(if $(filter PASS,$(shell python3 -c 'import json; \
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-core-run layout-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-top-run || status=1; \
-	$(MAKE) --no-print-directory timing-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k eco-views-core signoff-top || status=1; \
+	$(MAKE) --no-print-directory eco-build || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-eco-core-run eco-layout-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-top-run || status=1; \
+	$(MAKE) --no-print-directory eco-timing-checks || status=1; \
+	$(MAKE) --no-print-directory flat-crossings-bad || status=1; \
 	exit $$status
 
 signoff-build: signoff-core signoff-top
@@ -479,25 +486,31 @@ own-checks:
 	exit $$status
 
 # HAND-OFF
-# Files of both levels for chip integration, one folder per level, with a
-# manifest of sizes and checksums. A missing or empty item, or an SDC that
-# does not read back cleanly, fails the target.
+# Files of both levels for chip integration from the ECO's databases (release
+# 1.1), one folder per level, with a manifest of sizes and checksums. A
+# missing or empty item, or an SDC that does not read back cleanly, fails the
+# target.
 .PHONY: handoff handoff-bad
 HANDOFF_OUT ?= build/handoff
 HANDOFF_BAD = build/handoff-bad
 
-handoff: views-top ir-levels
-	HANDOFF_OUT=$(HANDOFF_OUT) scripts/handoff.sh
+handoff: eco-views-top
+	$(MAKE) --no-print-directory ir-levels $(eco_own)
+	HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_VARIANT=eco IR_POWER=$(ECO_SIGNOFF_TOP)/power/instances.tsv \
+	  IR_CORE_REPORT=$(ECO_SIGNOFF_CORE)/report.json scripts/handoff.sh
 
 # Run after handoff. With rbn_core's abstract pointed at a missing file, the
 # set must fail on that item, and on no other item that passed in the clean
 # set.
-handoff-bad: views-top
+handoff-bad: eco-views-top
 	@mkdir -p $(HANDOFF_BAD)
-	! HANDOFF_OUT=$(HANDOFF_BAD) HANDOFF_CORE_LEF=$(HANDOFF_BAD)/none/rbn_core.lef \
+	! HANDOFF_OUT=$(HANDOFF_BAD) HANDOFF_CORE_LEF=$(HANDOFF_BAD)/none/rbn_core.lef HANDOFF_VARIANT=eco \
+	  IR_POWER=$(ECO_SIGNOFF_TOP)/power/instances.tsv IR_CORE_REPORT=$(ECO_SIGNOFF_CORE)/report.json \
 	  scripts/handoff.sh > $(HANDOFF_BAD)/handoff.log 2>&1
 	awk -F'\t' 'FNR == NR { if (FNR > 2 && $$4 == "ok") clean[$$1] = 1; next } \
 	  FNR > 2 && ($$1 in clean) && $$4 != "ok" { print $$1, $$4 }' \
 	  $(HANDOFF_OUT)/manifest.tsv $(HANDOFF_BAD)/manifest.tsv > $(HANDOFF_BAD)/new_failures.txt
 	cat $(HANDOFF_BAD)/new_failures.txt
 	test "$$(cat $(HANDOFF_BAD)/new_failures.txt)" = "rbn_core/rbn_core.lef missing"
+
+include eco/eco.mk

@@ -99,3 +99,48 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
      - A core reset of one ``core_clk`` cycle during an outstanding write ends before the shell has seen ready fall. The core's request synchronizer then still sees the request at 1 after its reset and performs the write that the shell has already ended with ERROR.
      - After any reset the core holds ready low and ignores requests until its request synchronizer has shown the request at 0.
      - ``bridge``.
+
+Release 1.1
+-----------
+
+Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that registers it is an ECO on the frozen design, and its plan was reviewed in the same way before it was built (E1 to E5). Each row names the check that covers it in release 1.1 (``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - serious
+     - ``reg_busy`` is the OR of ``enable``, ``session``, ``write_valid``, ``cmd_write_valid``, the twelve engines' ``running`` and ``views_pending`` (21 core_clk registers), and the shell samples it on hclk in ``u_seq/u_busy_sync``. With PWR_ON cleared, the shell SIB closed and ENABLE cleared during a drain of two or more views, the view count's step from 2 to 1 (bit 1 falls as bit 0 rises) can pulse the OR low. An hclk edge in the pulse takes the sequencer from ON to CLAMP, so the clamps close and the core is reset while the last view is still leaving.
+     - One core_clk register in ``rbn_core`` drives ``reg_busy`` (release 1.1). ``CORE_STATUS.BUSY`` and the memory test permission keep the unregistered term.
+     - ``make flat-crossings``, which fails on release 1.0's final netlists on ``reg_busy`` alone and passes on the ECO's.
+   * - E1
+     - moderate
+     - The hazard is wider than the handover of the OR's named terms: ``views_pending`` is the decode ``in_flight != 0``, so a multi-bit step of the count pulses ``reg_busy`` with no other term high.
+     - The term list covers all 21 registers, and the register covers every term.
+     - ``make flat-crossings`` (fails on release 1.0).
+   * - E2
+     - moderate
+     - A register whose output takes over the port's net leaves the port unbuffered, or leaves the three ``sg13g2_buf_16`` driving nothing.
+     - The register goes ahead of the first port buffer: its D on that buffer's input net, its Q driving the buffer. The scan link leaves from Q.
+     - ``signoff/rbn_core_eco.toml``: electrical checks and the frozen placement.
+   * - E3
+     - moderate
+     - A bench case for the pulse cannot fail on release 1.0, because RTL and gate simulation have no delays, and ``modes`` already powers down during a drain and passes.
+     - The flat crossing check covers the hazard. The bench checks the later busy and a power-down request during a drain.
+     - ``make flat-crossings``; ``modes`` on RTL and on the final netlist.
+   * - E4
+     - moderate
+     - A flat check that wants one register at every first stage that crosses the levels also fails on the ECO: the core's reset synchronizers take the shell's gated reset, and every clamp takes its enable.
+     - The check traces the D pin's data path only, through buffers and the clamp's data input, and lists the core's two reset synchronizers apart with their reason.
+     - ``make flat-crossings-bad`` (release 1.0's netlists) and ``make flat-crossings`` on the ECO's.
+   * - E5
+     - moderate
+     - A register without scan breaks the rule that every flop is a scan flop on a chain, and changes the chain lengths that the scan simulation reads.
+     - The register is a scan flop stitched into a chain between two core_clk registers, never inside a synchronizer, and the chain report is written again.
+     - ``make scan-flush`` on the ECO's netlists with the rewritten chain report.

@@ -175,7 +175,7 @@ Port            Dir  Function
 
 Power up (``CTRL.PWR_ON`` set in ``OFF``): ``pwr_sw_req`` rises only while the synchronized ``pwr_sw_ack`` is 0. The sequencer waits for ``pwr_sw_ack`` (``REQUEST``), enables the core clock (``CLOCK``, 4 cycles), holds the core reset for 16 ``hclk`` cycles (``RESET``), releases the clamps and then the core reset, and is ``ON``. If ``pwr_sw_ack`` is not seen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_req`` falls, ``ERROR.PWR_TIMEOUT`` is set and the sequencer waits for the acknowledge to be low (``WAIT_ACK_LOW``) before it returns to ``OFF``.
 
-Power down (``CTRL.PWR_ON`` cleared in ``ON``) waits until ``CORE_STATUS.BUSY`` is 0 and the shell SIB is closed. It then sets the clamps (``CLAMP``), asserts the core reset once the stream clamps are set, stops the clock (``RELEASE``), drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall (``WAIT_ACK_LOW``).
+Power down (``CTRL.PWR_ON`` cleared in ``ON``) waits until the core's busy output ``reg_busy`` is 0 and the shell SIB is closed. It then sets the clamps (``CLAMP``), asserts the core reset once the stream clamps are set, stops the clock (``RELEASE``), drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall (``WAIT_ACK_LOW``).
 
 Clearing ``CTRL.PWR_ON`` in ``REQUEST`` drops ``pwr_sw_req`` and goes to ``WAIT_ACK_LOW``.
 
@@ -250,7 +250,7 @@ Port                                                   Dir     Clock        Func
 ``reg_rdata[31:0]``                                    out     core_clk     held with ``reg_ack``
 ``reg_ready``                                          out     core_clk     1 while the core takes accesses
 ``reg_rebin``                                          out     core_clk     ``CORE_STATUS.ENABLE``
-``reg_busy``                                           out     core_clk     ``CORE_STATUS.BUSY``
+``reg_busy``                                           out     core_clk     ``CORE_STATUS.BUSY`` one cycle later, from a register
 ``ijtag_sel``                                          in      tck          shell SIB open
 ``ijtag_ce``, ``ijtag_se``, ``ijtag_ue``, ``ijtag_si`` in      tck          as at the top
 ``ijtag_so``                                           out     tck          end of the core's segment
@@ -259,6 +259,11 @@ Port                                                   Dir     Clock        Func
 ``scan_in[7:0]``                                       in                   chains 2 to 9 of the top
 ``scan_out[7:0]``                                      out                  chains 2 to 9 of the top
 ====================================================== ======= ============ ============================================================
+
+``reg_busy`` is ``CORE_STATUS.BUSY`` delayed by one ``core_clk`` cycle in a register that the core's ``core_clk`` reset clears (release 1.1). The shell samples it on ``hclk`` for power down and on ``core_clk`` for the return to bypass, so it must never pulse low while the core is busy, as the OR of its terms can while they hand over. Power down and the return to bypass therefore come one ``core_clk`` cycle (11.1 ns) later than ``BUSY`` falls. In release 1.0 the port was the OR itself, one cycle earlier. ``reg_busy`` falls at the ``core_clk`` edge at which ``m_axis`` takes the last beat of the last view. From there:
+
+- a reading that waits in the bypass path leaves with its first beat 5 ``core_clk`` cycles after that last beat (2 for the shell's synchronizer, 1 for the source select, 2 for the output registers);
+- with ``CTRL.PWR_ON`` already cleared and the shell SIB closed, ``pwr_sw_req`` falls at the 11th ``hclk`` edge after that ``core_clk`` edge (2 for the synchronizer, 1 from ``ON`` to ``CLAMP``, 4 in ``CLAMP`` and 4 in ``RELEASE``).
 
 Every core output is an active-high level with 0 as its safe value, and passes through a clamp (``rbn_iso_and``) in the shell. The stream outputs and ``reg_rebin`` are clamped by a ``core_clk`` register, ``reg_ready``, ``reg_ack``, ``reg_rdata``, ``reg_busy`` and ``scan_out`` by the sequencer on ``hclk``, and ``ijtag_so`` by the SIB hold on ``tck``.
 

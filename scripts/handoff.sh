@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # Usage: scripts/handoff.sh, from the project's root, after make ir-levels on
 # the same build. HANDOFF_OUT sets the folder (build/handoff), and
-# HANDOFF_CORE_LEF replaces rbn_core's abstract.
+# HANDOFF_CORE_LEF replaces rbn_core's abstract. HANDOFF_VARIANT names the
+# flow variant of both levels (base, or eco for release 1.1), whose sign-off
+# runs are then NAME-VARIANT.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${HANDOFF_OUT:-build/handoff}
 logs=$out/logs
-core=build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base
-top=build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/base
+variant=${HANDOFF_VARIANT:-base}
+export HANDOFF_VARIANT=$variant
+core=build/flow/rbn_core/results/ihp-sg13g2/rbn_core/$variant
+top=build/flow/triglav_rbn/results/ihp-sg13g2/triglav_rbn/$variant
+runs="build/signoff/rbn_core build/signoff/triglav_rbn"
+[ $variant = base ] || runs="build/signoff/rbn_core-$variant build/signoff/triglav_rbn-$variant"
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
 bank=build/flow/kit/RM_IHPSG13_1P_2048x64_c2_bm_bist
 start=$SECONDS
@@ -144,8 +150,9 @@ wait
 # SUPPLY TAPS AND DROP
 # The check of make ir-levels runs again with resistor currents, for the
 # top's tap currents. Its own verdict is make ir-levels'.
-item rbn_core/rbn_core_ir.rst "build/signoff/rbn_core/ir, report.json"
-item triglav_rbn/triglav_rbn_ir.rst "build/signoff/triglav_rbn/ir, report.json, build/own/ir_levels"
+read -r core_run top_run <<< "$runs"
+item rbn_core/rbn_core_ir.rst "$core_run/ir, report.json"
+item triglav_rbn/triglav_rbn_ir.rst "$top_run/ir, report.json, build/own/ir_levels"
 IR_OUT=$logs/ir_levels openroad -exit -no_init -no_splash -threads 2 scripts/handoff_ir_levels.tcl \
   > $logs/ir_levels.log 2>&1
 python3 scripts/handoff_ir.py rbn_core $out/rbn_core/rbn_core_ir.rst

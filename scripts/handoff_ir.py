@@ -21,6 +21,7 @@ Exit 0 when every table was written, 1 otherwise.
 import csv
 import filecmp
 import json
+import os
 import re
 import sys
 import tomllib
@@ -30,7 +31,9 @@ SCALE = 1.25
 HALF_TAP = 5.0
 SIGNOFF = Path("build/signoff")
 IR_LEVELS = Path("build/own/ir_levels")
-FINAL_DEF = "build/flow/{0}/results/ihp-sg13g2/{0}/base/6_final.def"
+VARIANT = os.environ.get("HANDOFF_VARIANT", "base")
+RUN_SUFFIX = "" if VARIANT == "base" else f"-{VARIANT}"
+FINAL_DEF = "build/flow/{0}/results/ihp-sg13g2/{0}/" + VARIANT + "/6_final.def"
 RAILS = {"rbn_core": ["VDD_SW", "VSS"], "triglav_rbn": ["VDD", "VDD_SW", "VSS"]}
 
 
@@ -162,7 +165,7 @@ def signoff_sources(path, taps, units):
 
 
 def report_drops(level):
-    report = json.loads(need(SIGNOFF / level / "report.json").read_text())
+    report = json.loads(need(SIGNOFF / (level + RUN_SUFFIX) / "report.json").read_text())
     drops = {}
     for item in report["checks"]["ir"]["items"]:
         match = re.match(r"drop/(\S+)", item["name"])
@@ -172,7 +175,7 @@ def report_drops(level):
             status = item["status"] + (", pending" if "pending" in item else "")
             drops[match.group(1)] = (float(figure.group(1)), 0.5 * 10 ** -digits + 1e-9, figure.group(2), status)
     if not drops:
-        raise Unusable(f"no drop items in {SIGNOFF / level / 'report.json'}")
+        raise Unusable(f"no drop items in {SIGNOFF / (level + RUN_SUFFIX) / 'report.json'}")
     return drops
 
 
@@ -185,7 +188,7 @@ def limit_pct(level):
 
 def signoff_run(level, taps):
     """Taps and drops of sign-off's whole run of the level."""
-    folder = SIGNOFF / level / "ir"
+    folder = SIGNOFF / (level + RUN_SUFFIX) / "ir"
     drops = report_drops(level)
     units = def_units(level)
     run = {}
