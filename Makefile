@@ -294,6 +294,33 @@ flat-timing-bad:
 	test "$$(grep -c '^FAIL' $(FLAT_BAD)/run/func_on_slow/flat_timing.log)" = 1
 	grep -q '^FAIL annotation: ' $(FLAT_BAD)/run/func_on_slow/flat_timing.log
 
+# FLAT CROSSINGS
+# Sign-off judges crossings one level at a time, so a shell synchronizer fed
+# from logic inside the partition passes at both levels. This check traces
+# every first stage fed from the other level through both final netlists.
+.PHONY: flat-crossings flat-crossings-bad
+CROSSINGS_LOGS = build/own/flat_crossings
+CROSSING_CORE_NETLIST ?= $(call results,rbn_core)/6_final.v
+CROSSING_TOP_NETLIST ?= $(call results,triglav_rbn)/6_final.v
+
+flat-crossings:
+	@mkdir -p $(CROSSINGS_LOGS)
+	@python3 scripts/flat_crossings.py $(CROSSING_CORE_NETLIST) $(CROSSING_TOP_NETLIST) \
+	  > $(CROSSINGS_LOGS)/clean.log; status=$$?; \
+	grep -v '^LOCAL ' $(CROSSINGS_LOGS)/clean.log; exit $$status
+
+# Release 1.0 drives reg_busy from an OR gate, so both busy synchronizers of
+# the shell must fail on its final netlists, and nothing else.
+flat-crossings-bad:
+	@mkdir -p $(CROSSINGS_LOGS)
+	python3 scripts/flat_crossings.py $(call results,rbn_core)/6_final.v \
+	  $(call results,triglav_rbn)/6_final.v > $(CROSSINGS_LOGS)/release_1_0.log; test $$? = 1
+	grep '^FAIL' $(CROSSINGS_LOGS)/release_1_0.log
+	test "$$(grep -c '^FAIL ' $(CROSSINGS_LOGS)/release_1_0.log)" = 3
+	test "$$(grep -c '^FAIL top u_seq/u_busy_sync/meta.* <- u_core/reg_busy | core port reg_busy <- ' $(CROSSINGS_LOGS)/release_1_0.log)" = 1
+	test "$$(grep -c '^FAIL top u_stream/u_busy_sync/meta.* <- u_core/reg_busy | core port reg_busy <- ' $(CROSSINGS_LOGS)/release_1_0.log)" = 1
+	grep -q '^FAIL flat crossings: 2 failed, [1-9][0-9]* passed, 2 apart, ' $(CROSSINGS_LOGS)/release_1_0.log
+
 # TOP DROP
 # Sign-off joins the partition's whole current to the middle of each of its
 # pin shapes, so its drop at the top runs along the partition's own stripes,
@@ -418,6 +445,8 @@ picture-gds:
 # levels reads it, and the checks that read sign-off's parasitics and power
 # come last. The flat crossing check must fail on release 1.0's netlists.
 # The targets signoff-core-run and signoff-top-run sign off release 1.0.
+# The ECO and the top's build run side by side as two makes of one job each,
+# since the flow's stage targets rely on running in the order given.
 FINAL_CORE = $(call results,rbn_core)/6_final.odb
 FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
 SIGNOFF_JOBS ?= 7
@@ -435,7 +464,8 @@ TOP_SIGNOFF_JOBS ?= $(if $(filter PASS,$(shell python3 -c 'import json; \
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k eco-views-core signoff-top || status=1; \
+	{ $(MAKE) --no-print-directory -j 1 eco-views-core & \
+	  $(MAKE) --no-print-directory -j 1 signoff-top || status=1; wait $$! || status=1; }; \
 	$(MAKE) --no-print-directory eco-build || status=1; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-eco-core-run eco-layout-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-top-run || status=1; \

@@ -214,6 +214,62 @@ What it leaves out:
 - Buffers and clamp gates are found by the names of their masters. A clamp gate that the flow replaced by another function, or a buffer built from two inverters, fails the check and must be looked at.
 - Inside ``rbn_core``, the path from an output pin back to its register, and the supply of each clamp gate's row. Every cell of the top is on VDD by construction.
 
+Crossings across the levels
+---------------------------
+
+::
+
+    make flat-crossings [FLAT_CORE_NETLIST=... FLAT_TOP_NETLIST=...]
+    make flat-crossings-bad
+
+Sign-off searches crossings one level at a time. The partition sees an output port where the shell's synchronizer sits, and the top sees one pin of a black box where the partition's logic is, so a synchronizer that takes a gate of the other level passes at both levels. Release 1.0 has one: ``reg_busy`` leaves ``rbn_core`` from the OR of 21 ``core_clk`` registers, which can pulse low while ``in_flight`` steps from 2 to 1, and enters ``u_seq/u_busy_sync`` on ``hclk`` (review finding E1). ``scripts/flat_crossings.py`` reads the final netlists of both levels, links the core's under ``u_core`` and checks every synchronizer first stage whose source is in the other level.
+
+A first stage is the ``meta`` flop of an instance of ``rbn_sync`` or ``rbn_reset_sync``. The instance names and their module come from ``rtl/*.sv``, and a name that no netlist holds fails the check, so a renamed synchronizer is never skipped. Cells are identified by the kit's typical Liberty, the standard cells and the SRAM macros. A cell with a flip-flop group is a register, with a latch group a latch, with a memory group a macro, and a one-input cell whose function is its input or the inverse of it is a buffer or an inverter. The delay cells are buffers by this rule. The functional data pin of a scan flop is the ``next_state`` of its ``test_cell``, so the scan input is never traced. A cell in no Liberty, a netlist line that can't be read or a missing file stops the check with exit 1.
+
+From the first stage's D pin the check follows one driver at a time through buffers, inverters, the A pin of a clamp gate (``g_bit[i].u_and`` of an ``rbn_iso_and``) and the level boundary, which is a pin of ``u_core`` in the top's netlist and a port in the core's. Inverters pass because a synchronizer that resets to 1 stores its value inverted, since the kit's flops have a reset and no set. Each first stage gets one line with the path it traced:
+
+========= =====================================================================================================
+Line      Meaning
+========= =====================================================================================================
+``PASS``  The fan-in reaches the other level, and the trace ends at one register's Q.
+``FAIL``  The fan-in reaches the other level, and the trace ends elsewhere: a logic gate, a clamp entered at B,
+          a latch, a macro, a constant, a port of the block, an unconnected ``u_core`` pin or a net with no
+          driver or several.
+``APART`` One of the core's reset synchronizers ``u_core_reset`` and ``u_tck_reset``. Their D is tied high and
+          their reset is ``core_rst_n & !core_held`` (``ijtag_rst_n & !core_held``) from the shell, which is
+          how the sequencer holds the core in reset (review finding E4). The reason is printed.
+``LOCAL`` The whole combinational fan-in stays in the first stage's own level, up to registers, macros and the
+          block's own ports (``pwr_sw_ack``, the SIB bits, the shell's reset synchronizers).
+========= =====================================================================================================
+
+A reset synchronizer is judged by the fan-in of its reset pin, and fails when that reaches the other level and it is not one of the two above. The last line gives the counts and reads ``PASS flat crossings`` or ``FAIL flat crossings``. The script exits with 1 on any ``FAIL`` and when no first stage passes, since a check that finds no crossing has not looked.
+
+``make flat-crossings-bad`` runs the check on release 1.0's final netlists from the flow (``6_final.v`` of both levels) and passes only when it fails on the two busy synchronizers, each traced to ``u_core/reg_busy``, and on nothing else.
+
+``tests/cases/busy_port_register.py`` writes release 1.1's form of the core's netlist for a run by hand. It walks back from the port ``reg_busy`` through its buffers, adds a ``sg13g2_sdfrbpq_1`` with D on the OR's output net and Q on the first buffer's input, and takes the clock, reset and scan enable of ``u_regs/reg_ready``. The chain is not restitched, since the check reads no scan pin.
+
+Results on release 1.0's netlists. Each run takes 8 to 12 s, most of it reading the Liberty.
+
+================================================== ==================================================================
+Netlists                                           Result
+================================================== ==================================================================
+both synthesized (``1_2_yosys.v``)                 FAIL on ``u_seq/u_busy_sync`` and ``u_stream/u_busy_sync``, both
+                                                   ending at ``_33_`` (``sg13g2_nand3_1``) behind ``reg_busy``. 3
+                                                   passed, 2 apart, 69 within one level
+both final (``6_final.v``)                         the same two failures, with ``reg_busy`` through three
+                                                   ``sg13g2_buf_16``. ``reg_ready`` and ``reg_ack`` pass through
+                                                   their clamps to their registers, ``reg_req`` passes to
+                                                   ``u_bridge/reg_req``
+both final, the core's with the busy register      PASS, 5 passed, 2 apart, 69 within one level
+================================================== ==================================================================
+
+What it leaves out:
+
+- Timing, pulse width and the hold of the new short path into ``u_stream/u_busy_sync``, which sign-off and the flat timing sessions cover.
+- The function of the logic that it does not pass. A gate with one register behind it (a NAND with both inputs on one net, say) fails and must be looked at.
+- The clamp's enable, which the layout check's ``clamps`` item traces. A clamp whose pins the flow swapped fails here, as its data would enter at B.
+- Crossings within one level, which sign-off checks.
+
 Drop at the top
 ---------------
 

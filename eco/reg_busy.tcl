@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/backend/eco_procs.tcl
 # The register takes the name that synthesis gives it in the patched RTL, so
 # that equivalence pairs it with the RTL's register.
 set flop_name {reg_busy$_DFF_PN0_}
-set reference_name {datapath_busy_late[0]$_DFF_PN0_}
+set reference_name {datapath_busy_late\[0\]$_DFF_PN0_}
 
 # Driver of a net through buffers and delay cells: the first other output
 # pin, or the input port.
@@ -140,23 +140,21 @@ puts "eligible neighbours: [llength $eligible]"
 set target [centre $first_buffer]
 set width [$flop_master getWidth]
 set reach [expr {40 * $dbu}]
+set fills_by_row [dict create]
+foreach inst [$block getInsts] {
+  set cell [$inst getBBox]
+  if {abs([$cell yMin] - [lindex $target 1]) <= $reach && abs([$cell xMin] - [lindex $target 0]) < $reach
+      && [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    dict lappend fills_by_row [$cell yMin] [list [$cell xMin] [$cell xMax] $inst]
+  }
+}
 set runs {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {abs([$box yMin] - [lindex $target 1]) > $reach} {
+  if {![dict exists $fills_by_row [$box yMin]]} {
     continue
   }
-  set fills {}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    if {[$cell yMin] == [$box yMin] && abs([$cell xMin] - [lindex $target 0]) < $reach} {
-      lappend fills [list [$cell xMin] [$cell xMax] $inst]
-    }
-  }
-  set fills [lsort -integer -index 0 $fills]
+  set fills [lsort -integer -index 0 [dict get $fills_by_row [$box yMin]]]
   set run {}
   foreach fill [concat $fills [list {-1 -1 {}}]] {
     if {[llength $run] > 0 && [lindex $fill 0] == [lindex $run end 1]} {
@@ -261,8 +259,8 @@ foreach fill $cells {
 puts "fill cells removed: [join $removed {, }]"
 
 set flop [odb::dbInst_create $block $flop_master $flop_name]
-$flop setLocation $x $y
 $flop setOrient [$row getOrient]
+$flop setLocation $x $y
 $flop setPlacementStatus PLACED
 
 set registered_net [odb::dbNet_create $block reg_busy_registered]
@@ -285,8 +283,8 @@ foreach {start end} [list $span_start $x [expr {$x + $width}] $span_end] {
     set sites [expr {($end - $start) / $site_width}]
     set fill [[ord::get_db] findMaster [expr {$sites >= 2 ? "sg13g2_fill_2" : "sg13g2_fill_1"}]]
     set inst [odb::dbInst_create $block $fill eco_fill_$index]
-    $inst setLocation $start $y
     $inst setOrient [$row getOrient]
+    $inst setLocation $start $y
     $inst setPlacementStatus PLACED
     incr start [$fill getWidth]
     incr index

@@ -109,8 +109,8 @@ reason = "the ECO stitches reg_busy's register into a release 1.0 chain between 
 [frozen]
 start = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 adds one register ahead of reg_busy's port buffers; no cell of release 1.0 moves"
+except = ["FILLER_255_5016", "FILLER_255_5018", "FILLER_255_5020", "FILLER_255_5022", "FILLER_255_5024", "FILLER_255_5026", "FILLER_255_5028", "FILLER_255_5030", "FILLER_255_5032", "FILLER_255_5034", "FILLER_255_5036", "FILLER_255_5038", "FILLER_255_5040", "FILLER_255_5042", "FILLER_255_5044", "FILLER_255_5046", "FILLER_255_5048", "FILLER_255_5050", "reg_busy$_DFF_PN0_"]
+reason = "release 1.1 adds one register ahead of reg_busy's port buffers, on the clock leaf of a neighbouring register, in place of the 18 fill cells that it and one new fill cell cover; no other cell of release 1.0 moves"
 
 [[goal]]
 figure = "cells_moved"
@@ -118,7 +118,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 2
 
 [[allow]]
 what = "unread_input"
