@@ -80,8 +80,10 @@ proc input_count {net} {
 }
 
 # PORT BUFFERS
-# The port keeps its buffer chain. The register goes ahead of the first
-# buffer, the one that the OR's output net feeds.
+# The register goes ahead of the port's own buffers: those whose output
+# reaches the port alone. Further back the chain also feeds the busy term's
+# loads inside the core (CORE_STATUS.BUSY through u_regs), which must keep
+# the unregistered term.
 set net [[$block findBTerm reg_busy] getNet]
 set buffers {}
 while {1} {
@@ -90,20 +92,23 @@ while {1} {
     error "reg_busy has no driving cell"
   }
   set inst [$driver getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  set input [[$inst findITerm A] getNet]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [llength $buffers] > 0 && [input_count $net] > 1} {
     break
   }
   lappend buffers $inst
-  set net [[$inst findITerm A] getNet]
+  set net $input
 }
 if {[llength $buffers] == 0} {
   error "reg_busy has no port buffer"
 }
 set first_buffer [lindex $buffers end]
-set busy_net $net
-puts "reg_busy: [llength $buffers] port buffers ([join [lmap b $buffers {$b getName}] {, }])"
-puts "reg_busy: first buffer [$first_buffer getName], fed by [[$driver getInst] getName]\
-  ([[[$driver getInst] getMaster] getName]) on net [$busy_net getName]"
+set busy_net [[$first_buffer findITerm A] getNet]
+set source [data_source $busy_net]
+puts "reg_busy: [llength $buffers] port buffers of its own ([join [lmap b $buffers {$b getName}] {, }])"
+puts "reg_busy: first of them [$first_buffer getName], on net [$busy_net getName] with\
+  [input_count $busy_net] loads, driven from [[[lindex $source 1] getInst] getName]\
+  ([[[[lindex $source 1] getInst] getMaster] getName])"
 
 # REFERENCE REGISTER
 # The busy term's own trailing register gives the clock, the reset and the

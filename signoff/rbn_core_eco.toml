@@ -98,7 +98,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after floorplan; the RTL ties scan_out low"
 
-# The ECO's register joins chain 0 between two core_clk registers of the
+# The ECO's register joins chain 1 between two core_clk registers of the
 # release's chain, after synthesis of the patched RTL.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -109,7 +109,7 @@ reason = "the ECO stitches reg_busy's register into a release 1.0 chain between 
 [frozen]
 start = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_255_5016", "FILLER_255_5018", "FILLER_255_5020", "FILLER_255_5022", "FILLER_255_5024", "FILLER_255_5026", "FILLER_255_5028", "FILLER_255_5030", "FILLER_255_5032", "FILLER_255_5034", "FILLER_255_5036", "FILLER_255_5038", "FILLER_255_5040", "FILLER_255_5042", "FILLER_255_5044", "FILLER_255_5046", "FILLER_255_5048", "FILLER_255_5050", "reg_busy$_DFF_PN0_"]
+except = ["FILLER_257_41", "FILLER_257_43", "FILLER_257_45", "FILLER_257_47", "FILLER_257_49", "FILLER_257_51", "FILLER_257_53", "FILLER_257_55", "FILLER_257_57", "FILLER_257_59", "FILLER_257_61", "FILLER_257_63", "FILLER_257_65", "FILLER_257_67", "FILLER_257_69", "FILLER_257_71", "FILLER_257_73", "FILLER_257_75", "reg_busy$_DFF_PN0_"]
 reason = "release 1.1 adds one register ahead of reg_busy's port buffers, on the clock leaf of a neighbouring register, in place of the 18 fill cells that it and one new fill cell cover; no other cell of release 1.0 moves"
 
 [[goal]]
