@@ -103,7 +103,7 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
 Release 1.1
 -----------
 
-Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that registers it is an ECO on the frozen design, and its plan was reviewed in the same way before it was built (E1 to E5). Each row names the check that covers it in release 1.1 (``runs/release_1_1.rst``).
+Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that registers it is an ECO on the frozen design, and its plan was reviewed in the same way before it was built (E1 to E5). E6 was found while it was built, by the ECO's own equivalence check. Each row names the check that covers it (``runs/eco_reg_busy.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +144,8 @@ Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that
      - A register without scan breaks the rule that every flop is a scan flop on a chain, and changes the chain lengths that the scan simulation reads.
      - The register is a scan flop stitched into a chain between two core_clk registers, never inside a synchronizer, and the chain report is written again.
      - ``make scan-flush`` on the ECO's netlists with the rewritten chain report.
+   * - E6
+     - serious
+     - Found by equivalence on the first ECO, which followed the plan's wording. The port's three ``sg13g2_buf_16`` are not the port's alone: the second one's output also feeds ``u_regs`` (``CORE_STATUS.BUSY`` and the register write guards). With the register ahead of the first buffer, those loads read the registered term, and 1,327 register next states differed from the patched RTL.
+     - The register goes ahead of the port's own buffers, those whose output reaches the port alone (here the last one, ``wire2584``, beside the port). Its D takes the net that the port shares with ``u_regs``, which keeps the unregistered term.
+     - ``signoff/rbn_core_eco.toml``: equivalence against the resynthesized patched RTL.

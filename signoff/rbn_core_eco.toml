@@ -109,8 +109,8 @@ reason = "the ECO stitches reg_busy's register into a release 1.0 chain between 
 [frozen]
 start = "build/flow/rbn_core/results/ihp-sg13g2/rbn_core/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_257_41", "FILLER_257_43", "FILLER_257_45", "FILLER_257_47", "FILLER_257_49", "FILLER_257_51", "FILLER_257_53", "FILLER_257_55", "FILLER_257_57", "FILLER_257_59", "FILLER_257_61", "FILLER_257_63", "FILLER_257_65", "FILLER_257_67", "FILLER_257_69", "FILLER_257_71", "FILLER_257_73", "FILLER_257_75", "reg_busy$_DFF_PN0_"]
-reason = "release 1.1 adds one register ahead of reg_busy's port buffers, on the clock leaf of a neighbouring register, in place of the 18 fill cells that it and one new fill cell cover; no other cell of release 1.0 moves"
+except = ["reg_busy$_DFF_PN0_"]
+reason = "release 1.1 adds one register, reg_busy$_DFF_PN0_, ahead of reg_busy's last port buffer and on the clock leaf of a neighbouring register; fill cells give way to it, and no other cell of release 1.0 moves"
 
 [[goal]]
 figure = "cells_moved"
@@ -118,7 +118,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2
+max = 1
 
 [[allow]]
 what = "unread_input"
