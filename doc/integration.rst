@@ -3,6 +3,8 @@ Integration
 
 ``triglav_rbn`` goes into the acquisition processor as a hard block: a 4:1 strip with the always-on shell at its west end and the switched partition ``rbn_core`` (instance ``u_core``) filling the rest. The chip places it between the detector front end and the link framer, lands its TopMetal2 supplies on the block's fourteen taps, times it from the hand-off views and constraints, and reaches its memory test through the 1687 segment. The ports and registers are specified in the Interface note, and these notes give only what the chip has to provide.
 
+Release 1.1 changes ``rbn_core`` alone: one register now drives its output ``reg_busy``, so power down and the return to bypass come one ``core_clk`` cycle later (Interface, section rbn_core ports). The top's database is release 1.0's. Its GDS, abstract and timing views are written again with the ECO's partition, and the block's ports, pins and outline are unchanged.
+
 Placement
 ---------
 
@@ -224,7 +226,7 @@ Chain   Domain    Level       Flops   Clocks, from ``scan_in``            Lockup
 0       VDD       shell       291     core_clk 233, hclk 58               1
 1       VDD       shell       300     core_clk 194, hclk 97, tck 9        2
 2       VDD_SW    rbn_core    954     core_clk                            0
-3       VDD_SW    rbn_core    962     core_clk 928, tck 34                1
+3       VDD_SW    rbn_core    963     core_clk 929, tck 34                1
 4       VDD_SW    rbn_core    977     core_clk 849, tck 128               1
 5       VDD_SW    rbn_core    954     core_clk                            0
 6       VDD_SW    rbn_core    954     core_clk                            0
@@ -233,7 +235,7 @@ Chain   Domain    Level       Flops   Clocks, from ``scan_in``            Lockup
 9       VDD_SW    rbn_core    954     core_clk                            0
 ======= ========= =========== ======= =================================== ===============
 
-That is 8,286 flops, and one load of the longest chain takes 977 shifts or 48.9 us at 20 MHz. ``make scan-flush`` on the final netlists of both levels passed every chain at these lengths, with ``pwr_sw_req`` at 1 and both core resets released through all 1,041 shifts (``build/simchecks/scan_flush_top/scan_flush.log``).
+That is 8,287 flops, and one load of the longest chain takes 977 shifts or 48.9 us at 20 MHz. Chain 3 holds the register that release 1.1 added ahead of ``reg_busy`` (962 flops in release 1.0). ``make scan-flush`` on the final netlists of both levels passed every chain at these lengths, with ``pwr_sw_req`` at 1 and both core resets released through all 1,041 shifts (``build/simchecks/scan_flush_top/scan_flush.log``).
 
 The conditions for a scan test are:
 

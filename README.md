@@ -55,15 +55,21 @@ The RTL is frozen at commit `72a23d9`, the last change to `rtl/`. Later changes 
 
 The outline comes from the routed cell area of the first pass (`runs/first_pass.rst`): 85,271 um2 in the shell and 926,346 um2 in the partition without fill, with 5,899,603 um2 of SRAMs, 6,911,220 um2 in all. At 52% this needs 13,290,808 um2 of top-level core. `flow/outline.tcl` takes 471 partition rows from a 4:1 strip and the width that gives the top's core that area. The die is 7,336.32 x 1,820.38 um (13.355 mm2, within the limits' goal of 13,350,000 to 13,360,000 um2) and `rbn_core` 7,046.40 x 1,780.38 um.
 
+### Release 1.1 (ECO, not yet released)
+
+Release 1.1 registers `rbn_core`'s output `reg_busy`, which release 1.0 drives from an OR of 21 `core_clk` registers that the shell samples on `hclk` (Design review, R18 and E1 to E6). It is an ECO on release 1.0's final databases: the RTL and bench changes are patches in `eco/` that `make eco-src` applies to a copy, `eco/reg_busy.tcl` adds one scan flop ahead of the port's own buffer and stitches it into chain 1, and the top's database stays as it is, with its GDS merged again and its views written again with the ECO's partition. `make signoff` now rebuilds release 1.0 and runs the ECO, its sign-off configurations (`signoff/rbn_core_eco.toml`, `signoff/triglav_rbn_eco.toml`) and every own check on the ECO's netlists, and `make handoff` writes the set from the ECO's databases. `make flat-crossings` is the own check for the hazard, and fails on release 1.0's netlists (`make flat-crossings-bad`).
+
+The ECO's first build and its figures are in `runs/eco_reg_busy.rst`. Release 1.1 is not declared: its run, one `make signoff` and `make handoff` from a clean clone, has not been made, and the figures above are release 1.0's.
+
 ## Test command
 
     make test
 
-It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone with an empty HOME took about 14 minutes on this machine (15 cores, commit `097d952`).
+It runs the lock, design and bench checks of `signoff` at both levels, for release 1.0 and for the ECO's patched copy, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone with an empty HOME took about 14 minutes on this machine (15 cores, commit `097d952`).
 
-Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` (with the clock tree figures), `make ir-levels` and `make antenna-strict` (about an hour on the top's GDS), and the hand-off targets `make views-top` and `make handoff`. Each check has a `-bad` target that must fail.
+Other targets: `make eco-src`, `make eco-build` (the ECO at both levels), `make flat-crossings`, `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` (with the clock tree figures), `make ir-levels` and `make antenna-strict` (about an hour on the top's GDS), and the hand-off targets `make views-top` and `make handoff`. Each check has a `-bad` target that must fail.
 
-`make signoff` rebuilds both levels from the committed files to GDS and runs the sign-off command at each level and the own checks. The partition is built first (`make place-core`, `make -f flow/backend.mk core`). Its sign-off run then goes alongside the top's build (`make place-top`, `make -f flow/backend.mk top`) and the checks that read only the layouts. The top's run follows, and flat timing and the drop at the top come last, since they read sign-off's extraction and power. It takes several hours and runs outside CI. Run it at 8 threads (`NUM_CORES=8`), since the thread count is part of each stage's key, and follow it with `make handoff`.
+`make signoff` rebuilds both levels of release 1.0 from the committed files to GDS, applies the ECO, and runs the sign-off command on the ECO's configuration of each level and the own checks on the ECO's databases. The partition is built first (`make place-core`, `make -f flow/backend.mk core`). The ECO then runs beside the top's build (`make place-top`, `make -f flow/backend.mk top`), and the partition's run goes alongside the checks that read only the layouts. The top's run follows, flat timing and the drop at the top come next, since they read sign-off's extraction and power, and the flat crossing check's bad case on release 1.0's netlists comes last. `make signoff-core-run` and `make signoff-top-run` sign off release 1.0 itself. It takes several hours and runs outside CI. Run it at 8 threads (`NUM_CORES=8`), since the thread count is part of each stage's key, and follow it with `make handoff`.
 
 ## Tools
 
@@ -71,7 +77,7 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Hand-off files
 
-`make handoff` writes the hand-off set of both levels from the final databases into `build/handoff/LEVEL/`, with `build/handoff/manifest.tsv` listing every item, its size, checksum and source. It fails on a missing, empty or unread item. The integration notes (`doc/integration.rst`) say how the chip uses them.
+`make handoff` writes the hand-off set of both levels from the ECO's final databases (release 1.1's) into `build/handoff/LEVEL/`, with `build/handoff/manifest.tsv` listing every item, its size, checksum and source. It fails on a missing, empty or unread item. The integration notes (`doc/integration.rst`) say how the chip uses them.
 
 | File | rbn_core | triglav_rbn |
 |---|---|---|
