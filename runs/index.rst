@@ -24,6 +24,8 @@ top_join           triglav_rbn sign-off     +0.136   0.000    +0.034 0        0 
 clock_balance      triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
 release_1_0        rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 release_1_0        triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
+eco_reg_busy       rbn_core    ECO, timing  +0.064   0.000    +0.030 n/a      not finished n/a
+eco_reg_busy       triglav_rbn timing only  +1.569   0.000    +0.126 n/a      not run      n/a
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -44,6 +46,7 @@ Records:
 - ``clock_balance.rst``: the top's clock tree balanced to the partition's mean arrival, with the gate's output buffered, its whole run (drop open under the tool rows), the own checks and the clock figures of flat timing on that build.
 - ``closure.rst``: the worst paths and pins of each class at both levels, what limits each and what would be tried next.
 - ``release_1_0.rst``: release 1.0, ``make signoff`` and ``make handoff`` on ``3295f6b`` from a clean clone into an empty build folder: stage times, each level's whole run, the own checks and their bad cases, the views read back and the hand-off set. ``release_1_0_manifest.tsv`` is that set's manifest (written by ``scripts/handoff.sh``).
+- ``eco_reg_busy.rst``: the ECO that registers ``reg_busy`` (release 1.1), its first build, the equivalence failure that moved the register, and the flat crossing check.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 
 Open items, by class, with the best figure and the run that gave it:
