@@ -109,6 +109,8 @@ Crossings, partition                            10 of 10               10 of 10 
 Gate simulation, final netlist                  24 of 24               24 of 24               ``rbn_core-eco`` gatesim
 Mutants                                         28/30, 18/20           2 of 2 items; three    ``rbn_core-eco`` mutants
                                                                        survivors listed
+Static drop, partition, VDD_SW / VSS            0.67% / 0.71%          0.67% / 0.71%          ``rbn_core-eco`` ir (2 of 2)
+Power of the partition at the workload          76.60 mW               76.6 mW                ``rbn_core-eco`` ir log
 Flat crossings                                  fails on ``reg_busy``  PASS                   ``make flat-crossings``
 Scan flush, partition chains                    962 in chain 1         963 in chain 1, PASS   ``make scan-flush``
 Scan flush, top with the partition              1,041 shifts, PASS     1,041 shifts, PASS     ``make scan-flush``
@@ -124,7 +126,7 @@ What failed or went unchecked
 -----------------------------
 
 - Release 1.1 is not declared. Its run, one ``make signoff NUM_CORES=8`` and ``make handoff`` from a clean clone into an empty build folder, was not made: this machine took 2 h 53 min for the partition of release 1.0 alone, and the whole run would not have ended within the session.
-- The partition's whole sign-off run on the ECO had not ended when this record was written (timing, power, routing and the decks still running), so its verdict and its DRC, LVS and drop are not given here. The figures above are the items that had ended.
+- The partition's whole sign-off run on the ECO had not ended when this record was written: 18 checks had passed, among them equivalence, frozen, crossings, gate simulation, mutants, power and drop, and none had failed, while timing, routing and the decks were still running. Its verdict, DRC and LVS are not given here. The figures above are the items that had ended.
 - The top's whole sign-off run on the ECO (``signoff/triglav_rbn_eco.toml``) was not made; only its timing ran. Its ``[frozen]`` table, its GDS merged with the ECO's partition, its DRC and LVS and its drop are unchecked on the ECO.
 - ``make antenna-strict`` on the top's GDS with the ECO's partition was still running, and ``make flat-timing`` and ``make ir-levels``, which read the top's whole run, were not run on the ECO. ``make handoff`` was not run on the ECO.
 - The bad case of each own check was not run on the ECO's build, except the flat crossing check's, which is release 1.0's netlists by design.
