@@ -103,7 +103,7 @@ The last column names the bench run (``+test=NAME``) or the run that covers the 
 Release 1.1
 -----------
 
-Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that registers it is an ECO on the frozen design, and its plan was reviewed in the same way before it was built (E1 to E5). E6 was found while it was built, by the ECO's own equivalence check. Each row names the check that covers it (``runs/eco_reg_busy.rst``).
+Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that registers it is an ECO on the frozen design, and its plan was reviewed in the same way before it was built (E1 to E5). E6 and E7 were found while it was built, by the ECO's own equivalence and electrical checks. Each row names the check that covers it (``runs/eco_reg_busy.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,8 @@ Release 1.0 drove ``rbn_core``'s output ``reg_busy`` from logic. The change that
      - Found by equivalence on the first ECO, which followed the plan's wording. The port's three ``sg13g2_buf_16`` are not the port's alone: the second one's output also feeds ``u_regs`` (``CORE_STATUS.BUSY`` and the register write guards). With the register ahead of the first buffer, those loads read the registered term, and 1,327 register next states differed from the patched RTL.
      - The register goes ahead of the port's own buffers, those whose output reaches the port alone (here the last one, ``wire2584``, beside the port). Its D takes the net that the port shares with ``u_regs``, which keeps the unregistered term.
      - ``signoff/rbn_core_eco.toml``: equivalence against the resynthesized patched RTL.
+   * - E7
+     - moderate
+     - Found by the ECO's sign-off (electrical). The register took its clock, reset and scan enable from one neighbour, ``u_regs/reg_ready``, chosen for room on its clock leaf alone. Its reset net already had eight loads, so ``u_core_reset/_7_`` drove nine in ``func_on`` and ``mbist`` at every corner, over Liberty's fanout limit of 8.
+     - Each of the three pins takes its net from the nearest eligible register (same ungated ``core_clk``, same reset root) whose net on that pin has fewer than eight loads.
+     - ``signoff/rbn_core_eco.toml``: electrical (fanout in every mode and corner).

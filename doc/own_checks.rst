@@ -270,6 +270,15 @@ What it leaves out:
 - The clamp's enable, which the layout check's ``clamps`` item traces. A clamp whose pins the flow swapped fails here, as its data would enter at B.
 - Crossings within one level, which sign-off checks.
 
+Frozen top
+----------
+
+Release 1.1 leaves the top's database as release 1.0 has it. Sign-off's frozen check of ``triglav_rbn-eco`` stops on it with ``frozen.start is the final layout itself``, because it will not compare a database with a copy equal to it, and the goals ``cells_added`` and ``cells_moved`` then have no figure. ``make eco-top-frozen`` stands in for the three: it prints the sha256 of release 1.0's ``6_final.odb`` and of the ECO's copy and passes only when ``cmp`` finds them equal. A missing or empty file fails.
+
+``make eco-top-frozen-bad`` runs it on the partition's pair, release 1.0's ``6_final.odb`` and the ECO's, which differ by the busy register, and must fail.
+
+What it leaves out: the top's GDS, which is merged again with the ECO's partition and which sign-off's DRC and LVS judge.
+
 Drop at the top
 ---------------
 

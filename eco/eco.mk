@@ -142,7 +142,30 @@ eco-layout-checks: eco-build
 	$(MAKE) --no-print-directory check-layout $(eco_own) || status=1; \
 	$(MAKE) --no-print-directory flat-crossings $(eco_own) || status=1; \
 	$(MAKE) --no-print-directory antenna-strict $(eco_own) || status=1; \
+	$(MAKE) --no-print-directory eco-top-frozen || status=1; \
 	exit $$status
+
+# FROZEN TOP
+# Sign-off's frozen check will not compare a database with a copy equal to
+# it, which the top's ECO database is. This stands in for it: the two must be
+# equal byte for byte.
+FROZEN_START ?= $(call results,triglav_rbn)/6_final.odb
+FROZEN_FINAL ?= $(ECO_FINAL_TOP)
+
+.PHONY: eco-top-frozen eco-top-frozen-bad
+
+eco-top-frozen:
+	@test -s $(FROZEN_START) && test -s $(FROZEN_FINAL) || { echo "FAIL eco-top-frozen: a database is missing"; exit 1; }
+	@sha256sum $(FROZEN_START) $(FROZEN_FINAL)
+	@if cmp -s $(FROZEN_START) $(FROZEN_FINAL); then \
+	  echo "PASS eco-top-frozen: $(FROZEN_FINAL) equals $(FROZEN_START)"; \
+	else \
+	  echo "FAIL eco-top-frozen: $(FROZEN_FINAL) differs from $(FROZEN_START)"; exit 1; \
+	fi
+
+# The partition's pair, which differs by the ECO's register, must fail.
+eco-top-frozen-bad:
+	! $(MAKE) --no-print-directory eco-top-frozen FROZEN_START=$(FINAL_CORE) FROZEN_FINAL=$(ECO_FINAL_CORE)
 
 eco-timing-checks:
 	@status=0; \
@@ -158,7 +181,7 @@ eco-own-checks:
 
 # Each own check's bad case on the ECO's build, after eco-own-checks.
 eco-bad-cases:
-	@status=0; for target in scan-flush-bad power-sim-bad check-layout-bad flat-crossings-bad antenna-strict-bad \
+	@status=0; for target in scan-flush-bad power-sim-bad check-layout-bad flat-crossings-bad antenna-strict-bad eco-top-frozen-bad \
 	    flat-timing-bad ir-levels-bad views-top-bad; do \
 	  $(MAKE) --no-print-directory $$target $(eco_own) TOP_VIEWS=$(ECO_TOP_VIEWS) \
 	    VIEW_RESULTS=$(call eco_results,triglav_rbn) > build/eco/$$target.log 2>&1 \

@@ -199,24 +199,28 @@ puts [format "register at (%.2f, %.2f) um, %.2f um from the first buffer, row %s
   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($score) / $dbu}] [$row getName]]
 
 # CLOCK, RESET AND SCAN ENABLE
-# Taken from the nearest eligible register whose clock leaf still has room
-# under the fanout limit of 8.
+# Each taken from the nearest eligible register whose net on that pin still
+# has room under the fanout limit of 8.
 set spot [list [expr {$x + $width / 2}] $y]
-set neighbour ""
-foreach inst [lsort -command {apply {{a b} {
+set by_distance [lsort -command {apply {{a b} {
   upvar spot spot
   expr {[distance [centre $a] $spot] - [distance [centre $b] $spot]}
-}}} $eligible] {
-  if {[input_count [[$inst findITerm CLK] getNet]] < 8} {
-    set neighbour $inst
-    break
+}}} $eligible]
+set control_nets [dict create]
+foreach pin {CLK RESET_B SCE} {
+  foreach inst $by_distance {
+    set net [[$inst findITerm $pin] getNet]
+    if {[input_count $net] < 8} {
+      dict set control_nets $pin $net
+      puts "$pin from [$inst getName] on [$net getName]\
+        ([format %.1f [expr {double([distance [centre $inst] $spot]) / $dbu}]] um away)"
+      break
+    }
+  }
+  if {![dict exists $control_nets $pin]} {
+    error "no eligible register with room on its $pin net"
   }
 }
-if {$neighbour eq ""} {
-  error "no eligible register with room on its clock leaf"
-}
-puts "clock, reset and scan enable from [$neighbour getName]\
-  ([format %.1f [expr {double([distance [centre $neighbour] $spot]) / $dbu}]] um away)"
 
 # SCAN LINK
 # The register goes between two eligible registers that are next to each
@@ -275,8 +279,8 @@ set scan_net [[$next findITerm SCD] getNet]
 [$next findITerm SCD] disconnect
 [$next findITerm SCD] connect $registered_net
 foreach {pin net} [list D $busy_net Q $registered_net SCD $scan_net \
-    CLK [[$neighbour findITerm CLK] getNet] RESET_B [[$neighbour findITerm RESET_B] getNet] \
-    SCE [[$neighbour findITerm SCE] getNet]] {
+    CLK [dict get $control_nets CLK] RESET_B [dict get $control_nets RESET_B] \
+    SCE [dict get $control_nets SCE]] {
   [$flop findITerm $pin] connect $net
 }
 
