@@ -180,9 +180,11 @@ eco-own-checks:
 	exit $$status
 
 # Each own check's bad case on the ECO's build, after eco-own-checks.
+ECO_BAD_CASES ?= scan-flush-bad power-sim-bad check-layout-bad flat-crossings-bad antenna-strict-bad \
+  eco-top-frozen-bad flat-timing-bad ir-levels-bad views-top-bad
+
 eco-bad-cases:
-	@status=0; for target in scan-flush-bad power-sim-bad check-layout-bad flat-crossings-bad antenna-strict-bad eco-top-frozen-bad \
-	    flat-timing-bad ir-levels-bad views-top-bad; do \
+	@status=0; for target in $(ECO_BAD_CASES); do \
 	  $(MAKE) --no-print-directory $$target $(eco_own) TOP_VIEWS=$(ECO_TOP_VIEWS) \
 	    VIEW_RESULTS=$(call eco_results,triglav_rbn) > build/eco/$$target.log 2>&1 \
 	    && echo "PASS $$target" || { echo "FAIL $$target (build/eco/$$target.log)"; status=1; }; \
