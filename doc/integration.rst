@@ -131,18 +131,18 @@ tck        50           50                  1.0 ns               0.05 ns
 
 The constraints declare no clock groups. Every crossing is bounded by a ``set_max_delay`` that ignores clock latency, with its hold check false. A chip that times the block flat must keep these bounds, and must not declare the three clocks asynchronous with ``set_clock_groups``, which would leave the crossings unchecked.
 
-The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction (``make flat-timing``, build of ``runs/clock_balance.rst``), in ns:
+The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction with the ECO's partition (``make flat-timing``, build of ``runs/eco_reg_busy.rst``), in ns:
 
 ========== ======================= ======================= =========================== ===========================
 Clock      Slow min / mean / max   Fast min / mean / max   Port registers, slow mean   Port registers, fast mean
 ========== ======================= ======================= =========================== ===========================
-core_clk   3.998 / 4.796 / 5.637   1.851 / 2.179 / 2.511   4.836 (s_axis), 4.860       2.158 (s_axis), 2.171
+core_clk   3.991 / 4.790 / 5.630   1.844 / 2.174 / 2.505   4.836 (s_axis), 4.860       2.158 (s_axis), 2.171
                                                            (m_axis)                    (m_axis)
 hclk       0.497 / 0.505 / 0.511   0.206 / 0.214 / 0.219   0.505 (ahb)                 0.214 (ahb)
-tck        3.143 / 3.237 / 3.956   1.424 / 1.496 / 1.861   3.234 (ijtag)               1.495 (ijtag)
+tck        3.143 / 3.237 / 3.956   1.423 / 1.496 / 1.861   3.234 (ijtag)               1.495 (ijtag)
 ========== ======================= ======================= =========================== ===========================
 
-The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` both arcs hold the arrival at the partition's clock pin (0.578 and 0.228 ns at slow) and miss every register behind it. We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
+Release 1.0's partition had ``core_clk`` 7 ps later at slow (3.998 / 4.796 / 5.637) and the same port register figures. The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` both arcs hold the arrival at the partition's clock pin (0.578 and 0.228 ns at slow) and miss every register behind it. We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
 
 Resets
 ~~~~~~

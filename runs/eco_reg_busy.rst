@@ -1,7 +1,7 @@
 ECO: registered reg_busy
 ========================
 
-Release 1.0 drives ``rbn_core``'s output ``reg_busy`` from an OR of 21 ``core_clk`` registers, and the shell samples it on ``hclk``. In a drain of two or more views the OR can pulse low while its terms hand over, and the sequencer can then power the domain down under the last view (Design review, R18). The fix registers the output in the partition, as an ECO on release 1.0's final database. This record is the ECO's first build, on this machine (15 cores, 47 GB), and not the release run of 1.1: that run, one ``make signoff`` and ``make handoff`` from a clean clone, has not been made yet.
+Release 1.0 drives ``rbn_core``'s output ``reg_busy`` from an OR of 21 ``core_clk`` registers, and the shell samples it on ``hclk``. In a drain of two or more views the OR can pulse low while its terms hand over, and the sequencer can then power the domain down under the last view (Design review, R18). The fix registers the output in the partition, as an ECO on release 1.0's final database. This record covers the ECO's builds on this machine (15 cores, 47 GB), the two faults that they found and the whole sign-off runs of both levels on the last one. It is not the release run of 1.1: that run, one ``make signoff`` and ``make handoff`` from a clean clone, has not been made yet.
 
 How it was built
 ----------------
@@ -20,14 +20,16 @@ Nothing under ``rtl/``, ``tb/``, ``constraints/`` or ``flow/`` changed.
 The ECO stage
 -------------
 
-``make eco-views-core`` synthesizes the patched RTL alone (the netlist that equivalence compares with), copies the partition's ``6_final.odb`` into the ``eco`` folder and runs ``eco/reg_busy.tcl`` on it. The script walks back from the port through the buffers that reach the port alone, and puts one scan flop ahead of the first of them. It takes the clock, reset and scan enable of the nearest register of the same ungated ``core_clk``, the same reset and the same flop type as ``datapath_busy_late[0]``, the busy term's own trailing register, and it stitches the flop into the chain between two such registers that are next to each other in a chain. The script then routes the new register's nets again, with antenna repair, and the flow's final report, extraction and GDS follow. The second build's lines:
+``make eco-views-core`` synthesizes the patched RTL alone (the netlist that equivalence compares with), copies the partition's ``6_final.odb`` into the ``eco`` folder and runs ``eco/reg_busy.tcl`` on it. The script walks back from the port through the buffers that reach the port alone, and puts one scan flop ahead of the first of them. Eligible registers have the same ungated ``core_clk``, the same reset root and the same flop type as ``datapath_busy_late[0]``, the busy term's own trailing register. The clock, the reset and the scan enable each come from the nearest eligible register whose net on that pin has fewer than eight loads, and the flop is stitched into the chain between two eligible registers that are next to each other in a chain. The script then routes the new register's nets again, with antenna repair, and the flow's final report, extraction and GDS follow. The last build's lines (commit ``46772fd``):
 
 ::
 
     reg_busy: 1 port buffers of its own (wire2584)
     reg_busy: first of them wire2584, on net net25348 with 2 loads, driven from _33_ (sg13g2_nand3_1)
     register at (19.68, 975.24) um, 5.67 um from the first buffer, row ROW_257
-    clock, reset and scan enable from u_regs/reg_ready$_DFFE_PN0N_ (48.3 um away)
+    CLK from u_regs/reg_ready$_DFFE_PN0N_ on clknet_leaf_209_core_clk_regs (48.3 um away)
+    RESET_B from u_writer/u_input/out_valid$_DFFE_PN0P_ on net17912 (206.6 um away)
+    SCE from u_writer/u_input/out_valid$_DFFE_PN0P_ on net21561 (206.6 um away)
     scan link: u_regs/reg_ack$_DFFE_PN0P_ -> new register -> u_regs/reg_ready$_DFFE_PN0N_
     fill cells removed: FILLER_257_41, ... FILLER_257_75   (18)
     fill cells added: 1
@@ -35,7 +37,7 @@ The ECO stage
     chain 1: 963 flops
     Extracted timing of 6_final.odb: setup 0.064 ns, hold 0.030 ns
 
-The stage took 11 minutes to the routed database and 25 minutes with the final report, GDS and the views of three corners, each in a session of its own.
+The stage took about 10 minutes to the routed database and 20 minutes with the final report, GDS and the views of three corners, each in a session of its own.
 
 First build, and the fix
 ------------------------
@@ -52,8 +54,19 @@ The failing registers were all in ``u_regs`` (chan_offset 624, view_offset 576, 
 
 The first build also stopped twice before it could be judged. The new flop was set to its row's orientation after its location, which moved a flipped cell down by one row onto its neighbours (``check_placement``: 2 overlaps); the orientation is now set first. And ``make -j 2`` of the ECO and the top's build shared one job server, under which the flow's final stage targets (``do-6_report``, ``do-gds``) ran at once and the top's merge found no DEF. ``make signoff`` now runs the two as separate makes of one job each.
 
-Flat crossings
---------------
+Second fix: the reset's fanout
+------------------------------
+
+The second build took the clock, reset and scan enable from one register, ``u_regs/reg_ready``, the nearest eligible one with room on its clock leaf. Its reset net already had eight loads. The ECO's whole sign-off run of the partition failed on it:
+
+::
+
+    FAIL  electrical   22 of 28 items passed
+            fail fanout/func_on/slow_1p08V_125C: 1 pins over; worst u_core_reset/_7_/Y 9 (at most 8)
+            (the same at typ and fast, and in mbist; scan_shift holds the reset)
+
+The script now takes each of the three nets from the nearest eligible register with room on that net, and checks the scan enable as well, which sign-off does not judge since it is a constant in every mode. The nearest reset and scan enable nets with room lie 206.6 um away, so both get a branch of that length. On the rebuilt ECO the electrical check passes 28 of 28, and the new register's removal at fast is +0.695 ns. The Design review lists this as E7.
+
 
 ``make flat-crossings-bad`` on release 1.0's final netlists fails as it must, on the two busy synchronizers alone:
 
@@ -91,44 +104,64 @@ The bench keeps its twelve runs, about 16 s of simulation in all. Its ``hclk`` c
 Results
 -------
 
-Sign-off's items of the partition come from its whole run on the ECO (``signoff run signoff/rbn_core_eco.toml -j 8 --record``, started 23:13), as far as it had got when this record was written; the top's timing from ``signoff run signoff/triglav_rbn_eco.toml --only timing`` (its own ``--out``), and the own checks from ``make eco-layout-checks``. Release 1.0's figures are those of ``runs/release_1_0.rst``.
+The figures come from the whole sign-off runs of both levels on the last build, ``signoff run signoff/rbn_core_eco.toml --record -j 6`` (01:53 to 03:30 UTC) and then ``signoff run signoff/triglav_rbn_eco.toml --record -j 6`` (03:36 to 04:16), and from ``make eco-layout-checks`` and ``make eco-timing-checks`` on the same build. The partition's setup on ``reg_busy`` and the scan links' hold were read in sta sessions on sign-off's own database and SPEF of the partition, and the hold into ``u_stream/u_busy_sync`` on the top's. Release 1.0's figures are those of ``runs/release_1_0.rst``.
+
+::
+
+    SIGNOFF PASS rbn_core-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN triglav_rbn-eco (not signed off): 28 passed; open: frozen, ir, goals; not applicable: rebuilt, faults, record
+
+The top's three open checks are the ``tool:`` rows of ``signoff/pending`` alone: the two drop items of release 1.0, and ``frozen`` with the two goals that read its figures, since sign-off will not compare the top's database with its equal copy (``make eco-top-frozen`` stands in and passes).
 
 =============================================== ====================== ====================== ===================================
-Figure                                          Release 1.0            ECO build              Run
+Figure                                          Release 1.0            ECO                    Run
 =============================================== ====================== ====================== ===================================
-``rbn_core`` setup at slow on ``reg_busy``      +0.015 ns              +4.391 ns              ``rbn_core-eco`` slack, ``func_on``
+``rbn_core`` setup at slow on ``reg_busy``      +0.015 ns              +4.391 ns              sta on ``rbn_core-eco``, ``func_on``
 ``rbn_core`` worst setup at slow                +0.015 ns              +0.064 ns (lane tap)   ``rbn_core-eco`` slack
-``rbn_core`` worst hold at slow / fast          +0.038 / +0.029 ns     +0.038 / +0.030 ns     ``rbn_core-eco`` slack (fast: mbist)
-Scan links into and out of the new register     none                   +0.210 / +0.216 ns     hold at fast, ``mbist`` view
-``triglav_rbn`` setup at slow / hold at fast    +1.569 / +0.126 ns     +1.569 / +0.126 ns     ``triglav_rbn-eco --only timing``
-Hold into ``u_stream/u_busy_sync`` at fast      (a longer path)        +0.131 ns              ``triglav_rbn-eco --only timing``
-``core_clk`` mean arrival in the views, slow    4.034 ns               4.027 ns               ``core_latency.tcl``
-Cells added / moved                             n/a                    1 register / 0         ``frozen`` (7 of 7)
+``rbn_core`` worst hold at slow / fast          +0.038 / +0.029 ns     +0.038 / +0.030 ns     ``rbn_core-eco`` slack
+Scan links into and out of the new register     none                   +0.210 / +0.215 ns     sta, hold at fast, ``scan_shift``
+Removal at the new register, fast               none                   +0.695 ns              sta, ``func_on``
+``rbn_core`` electrical, clocks                 28 of 28, 24 of 24     28 of 28, 24 of 24     ``rbn_core-eco``
+``rbn_core`` DRC, LVS                           no marker, 10 of 10    no marker (590 rules), ``rbn_core-eco`` drc, lvs
+                                                                       10 of 10
+Cells added / moved / nets rerouted             n/a                    1 / 0 / 32             ``rbn_core-eco`` frozen (7 of 7)
 Equivalence with the patched RTL                n/a                    6 of 6                 ``rbn_core-eco`` equiv
-Crossings, partition                            10 of 10               10 of 10               ``rbn_core-eco`` crossings
-Gate simulation, final netlist                  24 of 24               24 of 24               ``rbn_core-eco`` gatesim
-Mutants                                         28/30, 18/20           2 of 2 items; three    ``rbn_core-eco`` mutants
-                                                                       survivors listed
-Static drop, partition, VDD_SW / VSS            0.67% / 0.71%          0.67% / 0.71%          ``rbn_core-eco`` ir (2 of 2)
-Power of the partition at the workload          76.60 mW               76.6 mW                ``rbn_core-eco`` ir log
-Flat crossings                                  fails on ``reg_busy``  PASS                   ``make flat-crossings``
-Scan flush, partition chains                    962 in chain 1         963 in chain 1, PASS   ``make scan-flush``
-Scan flush, top with the partition              1,041 shifts, PASS     1,041 shifts, PASS     ``make scan-flush``
+``rbn_core`` bench, coverage                    16 of 16; 775 lines,   16 of 16; 780 lines,   ``rbn_core-eco``
+                                                289 branches           291 branches, 100%
+``rbn_core`` mutants                            28 of 30, 18 of 20     28 of 30, 18 of 20     ``rbn_core-eco``
+``rbn_core`` drop VDD_SW / VSS, power           0.67% / 0.71%, 76.60   0.67% / 0.71%, 76.60   ``rbn_core-eco`` ir, power
+                                                mW                     mW
+``triglav_rbn`` setup at slow / hold at fast    +1.569 / +0.126 ns     +1.569 / +0.126 ns     ``triglav_rbn-eco`` slack (78 of 78)
+Hold into ``u_stream/u_busy_sync`` at fast      (a longer path)        +0.131 ns              sta on ``triglav_rbn-eco``
+``triglav_rbn`` DRC, LVS                        no marker, 10 of 10    no marker (862 rules), ``triglav_rbn-eco`` drc, lvs
+                                                                       10 of 10
+``triglav_rbn`` drop VDD_SW / VSS / VDD         2.43% / 1.64% / 0.26%  2.43% / 1.64% / 0.26%  ``triglav_rbn-eco`` ir (tool rows)
+``triglav_rbn`` power with the partition        82.76 mW               82.77 mW               ``triglav_rbn-eco`` power
+``triglav_rbn`` mutants                         28 of 30, 16 of 20     28 of 30, 16 of 20     ``triglav_rbn-eco``
+Flat timing, setup at slow / hold at fast       +0.062 / +0.029 ns     +0.064 / +0.030 ns     ``make flat-timing``
+``core_clk`` shell and partition means, slow    4.849 / 4.793 ns       4.849 / 4.786 ns       ``make flat-timing``
+Flat crossings                                  fails on ``reg_busy``  PASS (5 passed)        ``make flat-crossings``
+Scan flush, partition / top                     7,695 / 8,286 flops    7,696 / 8,287 flops    ``make scan-flush``
+                                                                       (chain 1: 963), PASS
 Four-state power simulation                     PASS                   PASS                   ``make power-sim``
 Utilization, pins, clamps                       52.08%, 0 of 561,      52.08%, 0 of 561,      ``make check-layout``
                                                 128 of 128             128 of 128
+Strict antenna deck on the top's GDS            4 gates, worst 202.1   4 gates, worst 202.1   ``make antenna-strict``
+Top's own metal, VDD / VSS / VDD_SW             0.262% / 0.217% / 0    0.262% / 0.217% / 0    ``make ir-levels``
+Top database against release 1.0's              n/a                    equal (one sha256)     ``make eco-top-frozen``
 =============================================== ====================== ====================== ===================================
 
-The setup on ``reg_busy`` now starts at the new register beside the port, 22 um from it, so the port budget of 5.0 ns has 4.39 ns to spare. The partition's worst setup moves to the lane's tap registers, 1.6 ps better than their +0.062 ns in release 1.0. The hold into ``u_stream/u_busy_sync`` at fast is read on the top's timing with the ECO's fast view, which gives ``reg_busy`` 1.951 ns from ``u_core/core_clk``: arrival 2.358 ns against 2.227 ns required.
+The setup on ``reg_busy`` now starts at the new register beside the port, 22 um from it, so the port budget of 5.0 ns has 4.39 ns to spare. The partition's worst setup moves to the lane's tap registers, 2 ps better than their +0.062 ns in release 1.0. The hold into ``u_stream/u_busy_sync`` at fast is read with the ECO's fast view, which gives ``reg_busy`` 1.951 ns from ``u_core/core_clk``: arrival 2.358 ns against 2.227 ns required. Flat timing's worst hold on a path out of the core at fast is +0.147 ns.
 
+The partition's mean ``core_clk`` arrival is 7 ps earlier than in release 1.0, in flat timing (4.786 against 4.793 ns) and in the views (4.027 against 4.034 ns), and its earliest and latest sinks moved by as much (3.991 to 5.630 ns against 3.998 to 5.637 ns). The shell's mean did not move, so the gap between the levels grew from 0.056 to 0.063 ns, which flat timing's setup and hold already include. The ECO touched one clock leaf, ``clknet_leaf_209_core_clk_regs``. Why the whole tree moved was not traced.
+
+Bad cases on the ECO's build (``make eco-bad-cases``, in two parts, after the checks): ``scan-flush-bad``, ``power-sim-bad``, ``check-layout-bad``, ``flat-crossings-bad``, ``eco-top-frozen-bad``, ``antenna-strict-bad``, ``flat-timing-bad``, ``ir-levels-bad`` and ``views-top-bad`` each failed as it must.
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.1 is not declared. Its run, one ``make signoff NUM_CORES=8`` and ``make handoff`` from a clean clone into an empty build folder, was not made: this machine took 2 h 53 min for the partition of release 1.0 alone, and the whole run would not have ended within the session.
-- The partition's whole sign-off run on the ECO had not ended when this record was written: 18 checks had passed, among them equivalence, frozen, crossings, gate simulation, mutants, power and drop, and none had failed, while timing, routing and the decks were still running. Its verdict, DRC and LVS are not given here. The figures above are the items that had ended.
-- The top's whole sign-off run on the ECO (``signoff/triglav_rbn_eco.toml``) was not made; only its timing ran. Its ``[frozen]`` table, its GDS merged with the ECO's partition, its DRC and LVS and its drop are unchecked on the ECO.
-- ``make antenna-strict`` on the top's GDS with the ECO's partition was still running, and ``make flat-timing`` and ``make ir-levels``, which read the top's whole run, were not run on the ECO. ``make handoff`` was not run on the ECO.
-- The bad case of each own check was not run on the ECO's build, except the flat crossing check's, which is release 1.0's netlists by design.
-- The goal on the partition's setup at ``reg_busy`` is not in the configuration: sign-off gives a worst slack per run and per corner as figures, and none per port, so a goal can't name it. The table above reads it from the slack check's items.
+- Release 1.1 is not declared. Its run, one ``make signoff NUM_CORES=8`` and ``make handoff`` from a clean clone into an empty build folder, was not made. A clean clone of ``46772fd`` was started as a rehearsal of it, without the record rows that this build's runs then wrote.
+- The goal on the partition's setup at ``reg_busy`` is not in the configuration: sign-off gives a worst slack per run and per corner as figures, and none per port, so a goal can't name it. The table above reads it from an sta session.
+- The top's ``frozen`` check and its goals ``cells_added`` and ``cells_moved`` stand open under ``tool:`` rows, with ``make eco-top-frozen`` in their place. It compares the database only. The top's GDS, merged again with the ECO's partition, is judged by sign-off's DRC and LVS.
+- The cause of the partition's 7 ps earlier clock was not found.
 - ``duplicates`` finds the ECO's view stage in ``eco/eco.mk`` of the same shape as the frozen flow's in ``flow/backend.mk``. The frozen file stays as release 1.0 has it, so the two were not merged.

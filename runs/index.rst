@@ -24,8 +24,8 @@ top_join           triglav_rbn sign-off     +0.136   0.000    +0.034 0        0 
 clock_balance      triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
 release_1_0        rbn_core    sign-off     +0.015   0.000    +0.029 0        0            926,643
 release_1_0        triglav_rbn sign-off     +1.569   0.000    +0.126 0        0            87,352
-eco_reg_busy       rbn_core    ECO, timing  +0.064   0.000    +0.030 n/a      not finished n/a
-eco_reg_busy       triglav_rbn timing only  +1.569   0.000    +0.126 n/a      not run      n/a
+eco_reg_busy       rbn_core    ECO sign-off +0.064   0.000    +0.030 n/a      0            926,707
+eco_reg_busy       triglav_rbn ECO sign-off +1.569   0.000    +0.126 n/a      0            87,352
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -46,7 +46,7 @@ Records:
 - ``clock_balance.rst``: the top's clock tree balanced to the partition's mean arrival, with the gate's output buffered, its whole run (drop open under the tool rows), the own checks and the clock figures of flat timing on that build.
 - ``closure.rst``: the worst paths and pins of each class at both levels, what limits each and what would be tried next.
 - ``release_1_0.rst``: release 1.0, ``make signoff`` and ``make handoff`` on ``3295f6b`` from a clean clone into an empty build folder: stage times, each level's whole run, the own checks and their bad cases, the views read back and the hand-off set. ``release_1_0_manifest.tsv`` is that set's manifest (written by ``scripts/handoff.sh``).
-- ``eco_reg_busy.rst``: the ECO that registers ``reg_busy`` (release 1.1), its first build, the equivalence failure that moved the register, and the flat crossing check.
+- ``eco_reg_busy.rst``: the ECO that registers ``reg_busy`` (release 1.1), its builds, the equivalence failure that moved the register and the fanout failure that changed where its reset and scan enable come from, the flat crossing check, and the whole sign-off runs of both levels on the last build.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 
 Open items, by class, with the best figure and the run that gave it:
@@ -58,6 +58,8 @@ Tool      top drop on VDD_SW 2.43% and VSS 1.64% in sign-off, with the partition
           node; make ir-levels stands in with VDD 0.262%, VSS 0.217%, VDD_SW 0
 Tool      the top's views: clock tree arcs of ``core_clk`` and ``tck`` hold the          ``clock_balance``, ``release_1_0``
           partition's pin alone; no derates, outputs with their late delay only
+Tool      release 1.1's top: frozen and its two goals stop on a database equal to its  ``eco_reg_busy``
+          start; make eco-top-frozen stands in and finds the two equal
 Margin    partition setup +0.015 ns on the ``reg_busy`` port budget, +0.062 ns register  ``clean_rebuild``, ``release_1_0``
           to register; hold +0.029 ns at fast
 ECO       one hold buffer of the top's second ECO round, judged by sign-off alone        ``clock_balance``, ``release_1_0``

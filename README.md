@@ -57,9 +57,11 @@ The outline comes from the routed cell area of the first pass (`runs/first_pass.
 
 ### Release 1.1 (ECO, not yet released)
 
-Release 1.1 registers `rbn_core`'s output `reg_busy`, which release 1.0 drives from an OR of 21 `core_clk` registers that the shell samples on `hclk` (Design review, R18 and E1 to E6). It is an ECO on release 1.0's final databases: the RTL and bench changes are patches in `eco/` that `make eco-src` applies to a copy, `eco/reg_busy.tcl` adds one scan flop ahead of the port's own buffer and stitches it into chain 1, and the top's database stays as it is, with its GDS merged again and its views written again with the ECO's partition. `make signoff` now rebuilds release 1.0 and runs the ECO, its sign-off configurations (`signoff/rbn_core_eco.toml`, `signoff/triglav_rbn_eco.toml`) and every own check on the ECO's netlists, and `make handoff` writes the set from the ECO's databases. `make flat-crossings` is the own check for the hazard, and fails on release 1.0's netlists (`make flat-crossings-bad`).
+Release 1.1 registers `rbn_core`'s output `reg_busy`, which release 1.0 drives from an OR of 21 `core_clk` registers that the shell samples on `hclk` (Design review, R18 and E1 to E7). It is an ECO on release 1.0's final databases: the RTL and bench changes are patches in `eco/` that `make eco-src` applies to a copy, `eco/reg_busy.tcl` adds one scan flop ahead of the port's own buffer and stitches it into chain 1, and the top's database stays as it is, with its GDS merged again and its views written again with the ECO's partition. `make signoff` now rebuilds release 1.0 and runs the ECO, its sign-off configurations (`signoff/rbn_core_eco.toml`, `signoff/triglav_rbn_eco.toml`) and every own check on the ECO's netlists, and `make handoff` writes the set from the ECO's databases. `make flat-crossings` is the own check for the hazard, and fails on release 1.0's netlists (`make flat-crossings-bad`).
 
-The ECO's first build and its figures are in `runs/eco_reg_busy.rst`. Release 1.1 is not declared: its run, one `make signoff` and `make handoff` from a clean clone, has not been made, and the figures above are release 1.0's.
+The ECO's builds and the whole sign-off runs of both levels on the last one are in `runs/eco_reg_busy.rst`. `rbn_core-eco` ends in SIGNOFF PASS (30 checks). `triglav_rbn-eco` ends in SIGNOFF OPEN with 28 checks passed, DRC and LVS among them. Open are the two drop items of release 1.0, and the frozen check with its two goals, which sign-off will not run on a database equal to its start, all five as `tool:` rows. `make eco-top-frozen` stands in for the latter and finds the top's database equal to release 1.0's. On `reg_busy` the partition's setup grew from +0.015 to +4.391 ns, its worst setup is +0.064 ns and its hold +0.030 ns at fast. The top's setup and hold are unchanged, and the new short path into `u_stream/u_busy_sync` holds by +0.131 ns at fast. Every own check passes on the ECO's netlists, and each bad case fails.
+
+Release 1.1 is not declared: its run, one `make signoff` and `make handoff` from a clean clone, has not been made, and the figures above are release 1.0's.
 
 ## Test command
 
@@ -98,10 +100,11 @@ The open items stand in `signoff/pending` where sign-off fails them, in `runs/in
 
 Tool
 - Sign-off's drop at the top draws the partition's 76.6 mW at one node, joined by 1 mOhm to the middle of each of the partition's pin shapes (the top's `write_pg_spice` shows it). Each VDD_SW tap's 16.0 mA then runs 870 um along the 10 um TopMetal1 stripe it lands on, 87 squares at 0.021 ohm, which is 29.2 mV or 2.43% of 1.2 V, the figure sign-off reports (1.64% on VSS). That stripe belongs to the partition, whose own run measures it from the same taps with its cells' current where they lie (0.67%). The top has no metal of its own there but the landings, and TopMetal2 is the chip's. The two drop items stand as `tool:` rows (best figures in `runs/clock_balance.rst`, the same in `runs/release_1_0.rst`, where sign-off 1.6d still draws the node), and `make ir-levels` (the top's own metal, `doc/own_checks.rst`) stands in for them. It leaves out current that the VSS join at the partition's west edge carries between the levels.
+- Release 1.1's top: sign-off's frozen check stops on a database equal to its start (`frozen.start is the final layout itself`), and the ECO leaves the top's database as release 1.0 has it. The check and the goals `cells_added` and `cells_moved`, which read its figures, stand as three `tool:` rows, and `make eco-top-frozen` stands in by comparing the two databases byte for byte (`runs/eco_reg_busy.rst`).
 - The top's timing views hold the partition's clock pin alone in the `min_clock_tree_path` and `max_clock_tree_path` arcs of `core_clk` and `tck` (0.578 and 0.228 ns at slow), and miss every register behind it. The integration notes give the measured insertion delays in their place. The views also leave out the constraints' derates and give each output its late delay only, which the notes state with the margins they cost.
 
 Margin
-- The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps (`runs/clean_rebuild.rst`, the same in `runs/release_1_0.rst`). `runs/closure.rst` lists what limits it and what would be tried next.
+- The partition's setup margin at slow is 15 ps, on the `reg_busy` output's port budget; register to register it is 62 ps (`runs/clean_rebuild.rst`, the same in `runs/release_1_0.rst`). With release 1.1's register on `reg_busy` that port has 4.39 ns to spare, and the partition's worst setup is 64 ps, register to register (`runs/eco_reg_busy.rst`). `runs/closure.rst` lists what limits it and what would be tried next.
 - Hold at fast is 29 ps in the partition, at the ECO's repair target of 30 ps.
 
 ECO
