@@ -153,9 +153,11 @@ Top database against release 1.0's              n/a                    equal (on
 
 The setup on ``reg_busy`` now starts at the new register beside the port, 22 um from it, so the port budget of 5.0 ns has 4.39 ns to spare. The partition's worst setup moves to the lane's tap registers, 2 ps better than their +0.062 ns in release 1.0. The hold into ``u_stream/u_busy_sync`` at fast is read with the ECO's fast view, which gives ``reg_busy`` 1.951 ns from ``u_core/core_clk``: arrival 2.358 ns against 2.227 ns required. Flat timing's worst hold on a path out of the core at fast is +0.147 ns.
 
-The partition's mean ``core_clk`` arrival is 7 ps earlier than in release 1.0, in flat timing (4.786 against 4.793 ns) and in the views (4.027 against 4.034 ns), and its earliest and latest sinks moved by as much (3.991 to 5.630 ns against 3.998 to 5.637 ns). The shell's mean did not move, so the gap between the levels grew from 0.056 to 0.063 ns, which flat timing's setup and hold already include. The ECO touched one clock leaf, ``clknet_leaf_209_core_clk_regs``. Why the whole tree moved was not traced.
+The partition's mean ``core_clk`` arrival is 7 ps earlier than in release 1.0, in flat timing (4.786 against 4.793 ns) and in the views (4.027 against 4.034 ns), and its earliest and latest sinks moved by as much (3.991 to 5.630 ns against 3.998 to 5.637 ns). The shell's mean did not move, so the gap between the levels grew from 0.056 to 0.063 ns, which flat timing's setup and hold already include. The stage destroyed the wires of six nets, one clock leaf (``clknet_leaf_209_core_clk_regs``) among them, and sign-off's frozen check counts 32 nets rerouted, so the detailed router changed 26 more. The flow's extraction of release 1.0 and of the ECO differs on 77 of the 2,022 nets named for a clock, by at most 1.6 fF, and by 0.05 fF on the root net ``core_clk_regs``. Why the whole tree moved by 7 ps was not found.
 
 Bad cases on the ECO's build (``make eco-bad-cases``, in two parts, after the checks): ``scan-flush-bad``, ``power-sim-bad``, ``check-layout-bad``, ``flat-crossings-bad``, ``eco-top-frozen-bad``, ``antenna-strict-bad``, ``flat-timing-bad``, ``ir-levels-bad`` and ``views-top-bad`` each failed as it must.
+
+``make handoff`` on the ECO's build wrote 30 items (193 s), none missing, empty or failed, and the ``rbn_core`` GDS in it has the sha256 that sign-off's report of ``rbn_core-eco`` gives for its input. ``make handoff-bad`` failed on ``rbn_core/rbn_core.lef`` alone. The set is release 1.1's only once its release run writes it, so its manifest is not kept here.
 
 What failed or went unchecked
 -----------------------------
