@@ -69,7 +69,7 @@ Release 1.1 is not declared: its run, one `make signoff` and `make handoff` from
 
 It runs the lock, design and bench checks of `signoff` at both levels, for release 1.0 and for the ECO's patched copy, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone with an empty HOME took about 14 minutes on this machine (15 cores, commit `097d952`).
 
-Other targets: `make eco-src`, `make eco-build` (the ECO at both levels), `make flat-crossings`, `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` (with the clock tree figures), `make ir-levels` and `make antenna-strict` (about an hour on the top's GDS), and the hand-off targets `make views-top` and `make handoff`. Each check has a `-bad` target that must fail.
+Other targets: `make eco-src`, `make eco-build` (the ECO at both levels), `make flat-crossings`, `make eco-top-frozen`, `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-timing` (with the clock tree figures), `make ir-levels` and `make antenna-strict` (about an hour on the top's GDS), and the hand-off targets `make views-top` and `make handoff`. Each check has a `-bad` target that must fail.
 
 `make signoff` rebuilds both levels of release 1.0 from the committed files to GDS, applies the ECO, and runs the sign-off command on the ECO's configuration of each level and the own checks on the ECO's databases. The partition is built first (`make place-core`, `make -f flow/backend.mk core`). The ECO then runs beside the top's build (`make place-top`, `make -f flow/backend.mk top`), and the partition's run goes alongside the checks that read only the layouts. The top's run follows, flat timing and the drop at the top come next, since they read sign-off's extraction and power, and the flat crossing check's bad case on release 1.0's netlists comes last. `make signoff-core-run` and `make signoff-top-run` sign off release 1.0 itself. It takes several hours and runs outside CI. Run it at 8 threads (`NUM_CORES=8`), since the thread count is part of each stage's key, and follow it with `make handoff`.
 
