@@ -142,7 +142,7 @@ hclk       0.497 / 0.505 / 0.511   0.206 / 0.214 / 0.219   0.505 (ahb)          
 tck        3.143 / 3.237 / 3.956   1.423 / 1.496 / 1.861   3.234 (ijtag)               1.495 (ijtag)
 ========== ======================= ======================= =========================== ===========================
 
-Release 1.0's partition had ``core_clk`` 7 ps later at slow (3.998 / 4.796 / 5.637) and the same port register figures. The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` both arcs hold the arrival at the partition's clock pin (0.578 and 0.228 ns at slow) and miss every register behind it. We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
+Release 1.0's partition had ``core_clk`` 7 ps later at slow (3.998 / 4.796 / 5.637) and the same port register figures. The ECO's routing gave the partition's clock root net a shorter route (``runs/eco_reg_busy.rst``). The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` both arcs hold the arrival at the partition's clock pin (0.578 and 0.228 ns at slow) and miss every register behind it. We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
 
 Resets
 ~~~~~~

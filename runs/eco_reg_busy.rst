@@ -153,7 +153,16 @@ Top database against release 1.0's              n/a                    equal (on
 
 The setup on ``reg_busy`` now starts at the new register beside the port, 22 um from it, so the port budget of 5.0 ns has 4.39 ns to spare. The partition's worst setup moves to the lane's tap registers, 2 ps better than their +0.062 ns in release 1.0. The hold into ``u_stream/u_busy_sync`` at fast is read with the ECO's fast view, which gives ``reg_busy`` 1.951 ns from ``u_core/core_clk``: arrival 2.358 ns against 2.227 ns required. Flat timing's worst hold on a path out of the core at fast is +0.147 ns.
 
-The partition's mean ``core_clk`` arrival is 7 ps earlier than in release 1.0, in flat timing (4.786 against 4.793 ns) and in the views (4.027 against 4.034 ns), and its earliest and latest sinks moved by as much (3.991 to 5.630 ns against 3.998 to 5.637 ns). The shell's mean did not move, so the gap between the levels grew from 0.056 to 0.063 ns, which flat timing's setup and hold already include. The stage destroyed the wires of six nets, one clock leaf (``clknet_leaf_209_core_clk_regs``) among them, and sign-off's frozen check counts 32 nets rerouted, so the detailed router changed 26 more. The flow's extraction of release 1.0 and of the ECO differs on 77 of the 2,022 nets named for a clock, by at most 1.6 fF, and by 0.05 fF on the root net ``core_clk_regs``. Why the whole tree moved by 7 ps was not found.
+The partition's mean ``core_clk`` arrival is 7 ps earlier than in release 1.0, in flat timing (4.786 against 4.793 ns) and in the views (4.027 against 4.034 ns), and its earliest and latest sinks moved by as much (3.991 to 5.630 ns against 3.998 to 5.637 ns). The shell's mean did not move, so the gap between the levels grew from 0.056 to 0.063 ns, which flat timing's setup and hold already include. The stage destroyed the wires of six nets, one clock leaf (``clknet_leaf_209_core_clk_regs``) among them, and sign-off's frozen check counts 32 nets rerouted, so the detailed router changed 26 more. One of the 26 is the root net ``net22723`` between ``wire22732`` and ``delaybuf_64_core_clk``, which the detailed router gave a shorter route: 15 resistor segments and 814 ohm in the flow's extraction, against 16 and 855 ohm in release 1.0, with the same capacitance (0.150 pF). An sta session of each flow database at slow (``report_checks -format full_clock_expanded`` to a register of bank 6) shows the whole difference there:
+
+::
+
+    release 1.0   0.1747   11.4509 ^ wire22732/X (sg13g2_buf_16)
+                  0.2172   11.6680 ^ delaybuf_64_core_clk/X (sg13g2_buf_16)
+    ECO           0.1757   11.4519 ^ wire22732/X (sg13g2_buf_16)
+                  0.2098   11.6617 ^ delaybuf_64_core_clk/X (sg13g2_buf_16)
+
+The stages after it differ by at most 0.2 ps on that path, so the whole tree below the root comes 7 ps earlier.
 
 Bad cases on the ECO's build (``make eco-bad-cases``, in two parts, after the checks): ``scan-flush-bad``, ``power-sim-bad``, ``check-layout-bad``, ``flat-crossings-bad``, ``eco-top-frozen-bad``, ``antenna-strict-bad``, ``flat-timing-bad``, ``ir-levels-bad`` and ``views-top-bad`` each failed as it must.
 
@@ -165,5 +174,5 @@ What failed or went unchecked
 - Release 1.1 is not declared. Its run, one ``make signoff NUM_CORES=8`` and ``make handoff`` from a clean clone into an empty build folder, was not made. A clean clone of ``46772fd`` was started as a rehearsal of it, without the record rows that this build's runs then wrote.
 - The goal on the partition's setup at ``reg_busy`` is not in the configuration: sign-off gives a worst slack per run and per corner as figures, and none per port, so a goal can't name it. The table above reads it from an sta session.
 - The top's ``frozen`` check and its goals ``cells_added`` and ``cells_moved`` stand open under ``tool:`` rows, with ``make eco-top-frozen`` in their place. It compares the database only. The top's GDS, merged again with the ECO's partition, is judged by sign-off's DRC and LVS.
-- The cause of the partition's 7 ps earlier clock was not found.
+- The stage's detailed routing is not held to the six nets that it destroys: it changed 26 more, the clock root net ``net22723`` among them, which moved the partition's whole ``core_clk`` tree 7 ps earlier. Sign-off judged the result, and flat timing includes it, but a stage that freezes every other wire was not tried.
 - ``duplicates`` finds the ECO's view stage in ``eco/eco.mk`` of the same shape as the frozen flow's in ``flow/backend.mk``. The frozen file stays as release 1.0 has it, so the two were not merged.
