@@ -168,10 +168,35 @@ Bad cases on the ECO's build (``make eco-bad-cases``, in two parts, after the ch
 
 ``make handoff`` on the ECO's build wrote 30 items (193 s), none missing, empty or failed, and the ``rbn_core`` GDS in it has the sha256 that sign-off's report of ``rbn_core-eco`` gives for its input. ``make handoff-bad`` failed on ``rbn_core/rbn_core.lef`` alone. The set is release 1.1's only once its release run writes it, so its manifest is not kept here.
 
+Rehearsal from a clean clone
+----------------------------
+
+A clean clone of ``46772fd`` ran ``make signoff NUM_CORES=8`` into an empty build folder from 01:26 UTC, beside this build's sign-off runs and CI. It lacks the record rows, which this build's runs wrote afterwards, so its record checks would have failed, and it is not the release run. Its times, from the flow's logs:
+
+=============================================== ============= =========
+Stage                                           Ended (UTC)   Took
+=============================================== ============= =========
+``rbn_core`` synthesis to placement             01:37:54      12 min
+``rbn_core`` clock tree, global route           01:51:04      13 min
+``rbn_core`` detailed route                     02:59:09      68 min
+``rbn_core`` ECO rounds, clock pin buffer       04:01:53      63 min
+``rbn_core`` final report, GDS, views           04:11:04      9 min
+ECO of ``rbn_core`` and ``triglav_rbn`` build   04:36:16      25 min
+=============================================== ============= =========
+
+The ECO stage printed the same lines as this build's, and the own layout checks that ``make signoff`` runs beside the partition's sign-off passed with this build's figures: scan flush (7,696 and 8,287 flops), power simulation, check-layout, flat crossings, antenna-strict (worst 202.1) and ``eco-top-frozen``. The partition's sign-off had passed 11 checks (lock, design, size, structure, equiv, bench, coverage, gatesim, frozen, mutants, power) when the kernel's out-of-memory killer stopped it at about 05:37:
+
+::
+
+    make[1]: *** [eco/eco.mk:198: signoff-eco-core-run] Killed
+    Out of memory: Killed process 27779 (python3) ... anon-rss:15485496kB
+
+At that time a ``--release`` run of the partition on this build and the rehearsal's antenna deck were running beside it on the 47 GB machine. The rehearsal's top run, which could not pass ``levels`` without the partition's, was then stopped by hand. The partition's sign-off alone holds about 15 GB, so the release run must have the machine to itself.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.1 is not declared. Its run, one ``make signoff NUM_CORES=8`` and ``make handoff`` from a clean clone into an empty build folder, was not made. A clean clone of ``46772fd`` was started as a rehearsal of it, without the record rows that this build's runs then wrote.
+- Release 1.1 is not declared. Its run, one ``make signoff NUM_CORES=8`` and ``make handoff`` from a clean clone into an empty build folder, was not made. The rehearsal above reached the partition's sign-off in 3 h 10 min and was then stopped by the out-of-memory killer.
 - The goal on the partition's setup at ``reg_busy`` is not in the configuration: sign-off gives a worst slack per run and per corner as figures, and none per port, so a goal can't name it. The table above reads it from an sta session.
 - The top's ``frozen`` check and its goals ``cells_added`` and ``cells_moved`` stand open under ``tool:`` rows, with ``make eco-top-frozen`` in their place. It compares the database only. The top's GDS, merged again with the ECO's partition, is judged by sign-off's DRC and LVS.
 - The stage's detailed routing is not held to the six nets that it destroys: it changed 26 more, the clock root net ``net22723`` among them, which moved the partition's whole ``core_clk`` tree 7 ps earlier. Sign-off judged the result, and flat timing includes it, but a stage that freezes every other wire was not tried.
