@@ -168,6 +168,8 @@ Bad cases on the ECO's build (``make eco-bad-cases``, in two parts, after the ch
 
 ``make handoff`` on the ECO's build wrote 30 items (193 s), none missing, empty or failed, and the ``rbn_core`` GDS in it has the sha256 that sign-off's report of ``rbn_core-eco`` gives for its input. ``make handoff-bad`` failed on ``rbn_core/rbn_core.lef`` alone. The set is release 1.1's only once its release run writes it, so its manifest is not kept here.
 
+``signoff run signoff/rbn_core_eco.toml --release -j 4 --out build/signoff/rbn_core-eco-release`` on the same build (04:35 to 06:13 UTC) ended ``SIGNOFF PASS rbn_core-eco: 31 passed; not applicable: rebuilt, levels, faults``, with the release bars applied (``"release": true`` in its report) and the record check comparing 29 of 29 items with the rows that the first run wrote. As at every run of the partition, its DRC left out the kit's extra rules, which a release of over 10,000 cells does, and density.
+
 Rehearsal from a clean clone
 ----------------------------
 

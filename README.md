@@ -59,7 +59,7 @@ The outline comes from the routed cell area of the first pass (`runs/first_pass.
 
 Release 1.1 registers `rbn_core`'s output `reg_busy`, which release 1.0 drives from an OR of 21 `core_clk` registers that the shell samples on `hclk` (Design review, R18 and E1 to E7). It is an ECO on release 1.0's final databases: the RTL and bench changes are patches in `eco/` that `make eco-src` applies to a copy, `eco/reg_busy.tcl` adds one scan flop ahead of the port's own buffer and stitches it into chain 1, and the top's database stays as it is, with its GDS merged again and its views written again with the ECO's partition. `make signoff` now rebuilds release 1.0 and runs the ECO, its sign-off configurations (`signoff/rbn_core_eco.toml`, `signoff/triglav_rbn_eco.toml`) and every own check on the ECO's netlists, and `make handoff` writes the set from the ECO's databases. `make flat-crossings` is the own check for the hazard, and fails on release 1.0's netlists (`make flat-crossings-bad`).
 
-The ECO's builds and the whole sign-off runs of both levels on the last one are in `runs/eco_reg_busy.rst`. `rbn_core-eco` ends in SIGNOFF PASS (30 checks). `triglav_rbn-eco` ends in SIGNOFF OPEN with 28 checks passed, DRC and LVS among them. Open are the two drop items of release 1.0, and the frozen check with its two goals, which sign-off will not run on a database equal to its start, all five as `tool:` rows. `make eco-top-frozen` stands in for the latter and finds the top's database equal to release 1.0's. On `reg_busy` the partition's setup grew from +0.015 to +4.391 ns, its worst setup is +0.064 ns and its hold +0.030 ns at fast. The top's setup and hold are unchanged, and the new short path into `u_stream/u_busy_sync` holds by +0.131 ns at fast. Every own check passes on the ECO's netlists, and each bad case fails.
+The ECO's builds and the whole sign-off runs of both levels on the last one are in `runs/eco_reg_busy.rst`. `rbn_core-eco` ends in SIGNOFF PASS (30 checks), and again with the release bars (`--release`, 31 checks with the record). `triglav_rbn-eco` ends in SIGNOFF OPEN with 28 checks passed, DRC and LVS among them. Open are the two drop items of release 1.0, and the frozen check with its two goals, which sign-off will not run on a database equal to its start, all five as `tool:` rows. `make eco-top-frozen` stands in for the latter and finds the top's database equal to release 1.0's. On `reg_busy` the partition's setup grew from +0.015 to +4.391 ns, its worst setup is +0.064 ns and its hold +0.030 ns at fast. The top's setup and hold are unchanged, and the new short path into `u_stream/u_busy_sync` holds by +0.131 ns at fast. Every own check passes on the ECO's netlists, and each bad case fails.
 
 Release 1.1 is not declared: its run, one `make signoff` and `make handoff` from a clean clone, has not been made, and the figures above are release 1.0's.
 
