@@ -201,3 +201,25 @@ signoff-eco-core-run:
 
 signoff-eco-top-run:
 	signoff run signoff/triglav_rbn_eco.toml -j $(ECO_TOP_SIGNOFF_JOBS)
+
+# PATHS AT THE NEW REGISTER
+# Sign-off gives no slack per port. This reads the setup on reg_busy, the
+# register's reset and scan links, and the hold of the shell's two busy
+# synchronizers, on sign-off's databases of both levels.
+.PHONY: reg-busy-paths
+
+reg_busy_runs = core:slow_1p08V_125C:func_on core:fast_1p32V_m40C:func_on core:fast_1p32V_m40C:scan_shift \
+  top:slow_1p08V_125C:func_on top:fast_1p32V_m40C:func_on
+
+reg-busy-paths:
+	@mkdir -p build/eco; status=0; \
+	for run in $(reg_busy_runs); do \
+	  level=$${run%%:*}; rest=$${run#*:}; corner=$${rest%:*}; mode=$${rest#*:}; \
+	  log=build/eco/reg_busy_$${level}_$${corner}_$$mode.log; \
+	  if [ $$level = core ]; then signoff_dir=$(ECO_SIGNOFF_CORE); sdc=constraints/rbn_core.sdc; \
+	  else signoff_dir=$(ECO_SIGNOFF_TOP); sdc=constraints/triglav_rbn.sdc; fi; \
+	  REG_BUSY_LEVEL=$$level REG_BUSY_SIGNOFF=$$signoff_dir REG_BUSY_CORNER=$$corner REG_BUSY_MODE=$$mode \
+	    REG_BUSY_SDC=$$sdc REG_BUSY_CORE_VIEWS=$(call eco_results,rbn_core)/final \
+	    openroad -exit -no_init -threads 4 scripts/reg_busy_paths.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|setup|hold|removal|max delay) ' $$log || { echo "FAIL $$log"; status=1; }; \
+	done; exit $$status
