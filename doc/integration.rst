@@ -131,7 +131,7 @@ tck        50           50                  1.0 ns               0.05 ns
 
 The constraints declare no clock groups. Every crossing is bounded by a ``set_max_delay`` that ignores clock latency, with its hold check false. A chip that times the block flat must keep these bounds, and must not declare the three clocks asynchronous with ``set_clock_groups``, which would leave the crossings unchecked.
 
-The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction with the ECO's partition (``make flat-timing``, build of ``runs/eco_reg_busy.rst``), in ns:
+The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction with the ECO's partition (``make flat-timing`` in the release 1.1 run, ``runs/release_1_1.rst``), in ns:
 
 ========== ======================= ======================= =========================== ===========================
 Clock      Slow min / mean / max   Fast min / mean / max   Port registers, slow mean   Port registers, fast mean
