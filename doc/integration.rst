@@ -213,7 +213,7 @@ The testbench runs a march on every bank and reads its result in ``+test=bist`` 
 #. Scan ``START`` back to 0 with update, so that the next march sees a rising level.
 #. Close the shell SIB before the core is switched off, since power down waits while it is open. The bank SIBs may stay open, as the next power up resets them.
 
-A march requested while rebinning is enabled or busy is refused and sets ``REFUSED``, which the same run checks on bank 5.
+A march requested while rebinning is enabled is refused and sets ``REFUSED``, which the same run checks on bank 5.
 
 Scan
 ----

@@ -51,7 +51,7 @@ Port                    Dir  Function
 ``m_axis_tvalid``       out  beat valid, held with its data until taken
 ``m_axis_tready``       in   beat taken when ``tvalid`` and ``tready`` are 1 at a rising edge
 ``m_axis_tdata[63:0]``  out  four 16-bit samples
-``m_axis_tuser[15:0]``  out  bypass: the reading's ``s_axis_tuser``; rebinning: the view count
+``m_axis_tuser[15:0]``  out  bypass: the beat's own ``s_axis_tuser``; rebinning: the view count
 ``m_axis_tlast``        out  last beat of a reading (bypass) or of a view (rebinning)
 ======================= ==== ============================================================
 
@@ -68,7 +68,7 @@ The shell routes each input reading either to bypass or to the core, and chooses
 
 - The input follows the core's rebinning level (``CORE_STATUS.ENABLE`` as the shell sees it through the clamps). The choice changes only between readings, after a beat with ``s_axis_tlast``.
 - While the core is on, the output changes source only between readings (bypass) and views (core). It changes from bypass to core once the last bypass beat has left. It changes from core to bypass once the core has left rebinning and has emitted its last complete view.
-- Once the clamps are set (power down, ``hresetn``, or a fall of ``pwr_sw_ack``) the output leaves the core at once. A view cut this way ends without ``m_axis_tlast``, and the next output beat is the first beat of a bypass reading. If the input was routed to the core, the rest of the current reading up to its ``s_axis_tlast`` is accepted and discarded, and the next reading goes to bypass.
+- Once the clamps are set (power down, ``hresetn``, or a fall of ``pwr_sw_ack``) the output leaves the core at once. A view cut this way ends without ``m_axis_tlast`` after the beats already in the output register (at most two), and the next beat is the first beat of a bypass reading. If the input was routed to the core, the rest of the current reading up to its ``s_axis_tlast`` is accepted and discarded, and the next reading goes to bypass.
 - While rebinning is being left, input readings that go to bypass wait in the bypass registers until the core's last complete view has left. The window can hold up to ``(64 - 4 * SPAN) / 4 + 1`` complete views, so ``s_axis_tready`` can be 0 for that many views' output time (about 70 us a view with one lane).
 
 Rebinning
@@ -93,12 +93,12 @@ A view starts only when all its readings have been accepted, and the core stops 
 Malformed readings
 ~~~~~~~~~~~~~~~~~~
 
-A reading is malformed when its first beat has a reading index other than the last accepted index plus one, or a focal position other than the one that follows the last accepted reading's, or when ``s_axis_tlast`` comes before beat 384 or not on beat 384. The core accepts the rest of a malformed reading up to its ``s_axis_tlast`` and discards it, sets the matching bit of ``CORE_ERROR``, and then restarts the window: every view not yet started is dropped, the views already started are completed, and the next reading with focal position 0 becomes the base of the next view. The view count goes on from where it was. In bypass no reading is checked.
+A reading is malformed when its first beat has a reading index other than the last accepted index plus one, or a focal position other than the one that follows the last accepted reading's, or when ``s_axis_tlast`` comes before beat 384 or not on beat 384. The core accepts the rest of a malformed reading up to its ``s_axis_tlast`` and discards it, sets the matching bit of ``CORE_ERROR``, and then restarts the window: every view not yet started is dropped, the views already started are completed, and the next reading with focal position 0 becomes the base of the next view. The view count goes on from where it was. A reading whose first beat fails the index or focal check sets ``INDEX``, ``FOCAL`` or both, and its length is not checked. While the core waits for a base, after ``ENABLE`` or a restart, it checks only the length of a reading of focal position 0. Index and focal position are checked from the base on. In bypass no reading is checked.
 
 Entering and leaving rebinning
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting ``CORE_CTRL.ENABLE`` starts from an empty window: readings older than the first reading routed to the core after the shell has seen the change are never used. Clearing it makes the core complete every view whose readings are all in the window, drop the rest (a reading in progress too) and go idle (``CORE_STATUS.BUSY`` 0).
+Setting ``CORE_CTRL.ENABLE`` starts from an empty window: readings older than the first reading routed to the core after the shell has seen the change are never used. Clearing it makes the core complete every view whose readings are all in the window, drop the rest (a reading in progress too, whose error bit stays set if its first beat set one) and go idle (``CORE_STATUS.BUSY`` 0).
 
 AHB-Lite
 --------
@@ -123,7 +123,7 @@ A transfer other than 32 bits, or one with ``haddr[1:0]`` not 0, gets ERROR and 
 Register bridge
 ~~~~~~~~~~~~~~~
 
-A core access starts only while the core's ready level, synchronized to ``hclk``, is 1. Otherwise it ends with ERROR at once and has no effect. If ready falls while an access is outstanding, the access ends with ERROR as soon as the fall is seen. A write that ended with ERROR never takes effect in the core, also when the core's reset is shorter than the synchronizer: after any reset the core holds ready low until it has seen the request low. ``ERROR.BRIDGE`` is set on every ERROR from the bridge.
+A core access starts only while the core's ready level, synchronized to ``hclk``, is 1. Otherwise it ends with ERROR at once and has no effect. If ready falls while an access is outstanding, the access ends with ERROR as soon as the fall is seen. A write that ended with ERROR never takes effect in the core, also when the core's reset is shorter than the synchronizer: after any reset the core holds ready low until it has seen the request low. ``ERROR.BRIDGE`` is set on every ERROR from the bridge. Size and alignment errors leave ``ERROR.BRIDGE`` unchanged.
 
 Shell registers
 ~~~~~~~~~~~~~~~
@@ -138,7 +138,7 @@ Address   Name            Access Fields
 ``0x010`` ``PWR_TIMEOUT`` RW     bits 15:0, ``hclk`` cycles to wait for ``pwr_sw_ack``, reset value ``0xFFFF``
 ========= =============== ====== ============================================================
 
-Sequencer states (``STATUS.STATE``): 0 ``OFF``, 1 ``REQUEST``, 2 ``CLOCK``, 3 ``RESET``, 4 ``ON``, 5 ``CLAMP``, 6 ``RELEASE``, 7 ``WAIT_ACK_LOW``. ``CORE_ON`` is 1 only in ``ON``. ``ERROR.CORE_LOST`` is set when the core's ready level falls while the sequencer is in ``ON`` (a core reset alone).
+Sequencer states (``STATUS.STATE``): 0 ``OFF``, 1 ``REQUEST``, 2 ``CLOCK``, 3 ``RESET``, 4 ``ON``, 5 ``CLAMP``, 6 ``RELEASE``, 7 ``WAIT_ACK_LOW``. ``CORE_ON`` is 1 only in ``ON``. ``ERROR.CORE_LOST`` is set when the core's ready level falls while the sequencer is in ``ON`` (a core reset alone). In ``REQUEST`` the sequencer compares its count of cycles since the request rose with ``PWR_TIMEOUT`` in every cycle. A value written during ``REQUEST`` below the count already reached lets the request stand until the 16-bit count wraps to it.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -157,9 +157,10 @@ Address             Name              Access Fields
 
 ``p`` runs from 0 to 3 and ``u`` from 0 to 47. Other core addresses read 0 and ignore writes.
 
-- ``SPAN`` values below 2 act as 2. A write to ``SPAN`` while ``ENABLE`` or ``BUSY`` is 1 leaves it unchanged.
+- ``SPAN`` values below 2 act as 2 and read back as written. A write to ``SPAN`` while ``ENABLE`` or ``BUSY`` is 1 leaves it unchanged.
 - ``TABLES_VALID`` is 1 once each of the 52 table registers has been written since the core's last reset.
 - Setting ``ENABLE`` while ``TABLES_VALID`` is 0 or ``BUSY`` is 1 leaves it at 0 and sets ``CORE_ERROR.REFUSED``.
+- Writing ``ENABLE`` 1 while it is 1 changes nothing and sets no error.
 - A table write while ``ENABLE`` or ``BUSY`` is 1 is ignored and sets ``CORE_ERROR.REFUSED``.
 - ``BUSY`` is 1 while rebinning is enabled, while a view is pending or being emitted, and while a march runs.
 
@@ -173,7 +174,7 @@ Port            Dir  Function
 ``pwr_sw_ack``  in   asynchronous, 1 while VDD_SW is within its range, synchronized to ``hclk``
 =============== ==== =====================================================================================
 
-Power up (``CTRL.PWR_ON`` set in ``OFF``): ``pwr_sw_req`` rises only while the synchronized ``pwr_sw_ack`` is 0. The sequencer waits for ``pwr_sw_ack`` (``REQUEST``), enables the core clock (``CLOCK``, 4 cycles), holds the core reset for 16 ``hclk`` cycles (``RESET``), releases the clamps and then the core reset, and is ``ON``. If ``pwr_sw_ack`` is not seen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_req`` falls, ``ERROR.PWR_TIMEOUT`` is set and the sequencer waits for the acknowledge to be low (``WAIT_ACK_LOW``) before it returns to ``OFF``.
+Power up (``CTRL.PWR_ON`` set in ``OFF``): ``pwr_sw_req`` rises only while the synchronized ``pwr_sw_ack`` is 0. The sequencer waits for ``pwr_sw_ack`` (``REQUEST``), enables the core clock (``CLOCK``, 4 cycles), holds the core reset for 17 ``hclk`` cycles (``RESET``), opening the clamps after 16, then releases the core reset and is ``ON``. If ``pwr_sw_ack`` is not seen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_req`` falls, ``ERROR.PWR_TIMEOUT`` is set and the sequencer waits for the acknowledge to be low (``WAIT_ACK_LOW``) before it returns to ``OFF``.
 
 Power down (``CTRL.PWR_ON`` cleared in ``ON``) waits until the core's busy output ``reg_busy`` is 0 and the shell SIB is closed. It then sets the clamps (``CLAMP``), asserts the core reset once the stream clamps are set, stops the clock (``RELEASE``), drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall (``WAIT_ACK_LOW``).
 
@@ -212,7 +213,7 @@ Bits  Update (shifted in)                          Capture (shifted out)
 15    unused                                       0
 ===== ============================================ ============================================
 
-A march starts when ``START`` rises while rebinning is disabled, the core is not busy and the bank's march is not running. Otherwise ``REFUSED`` is set and nothing else happens. The march is March C- over the bank's 2,048 words on its BIST port at ``core_clk``, with all-zero and all-one words. It clears ``DONE``, ``FAIL`` and ``REFUSED`` when it starts and sets ``DONE`` when it ends. A finished march leaves the window empty, which it is whenever rebinning is disabled.
+A march starts when ``START`` rises while rebinning is disabled, no view is pending or being emitted and the bank's own march is not running. Otherwise ``REFUSED`` is set and nothing else happens. A march on another bank does not refuse it. The march is March C- over the bank's 2,048 words on its BIST port at ``core_clk``, with all-zero and all-one words. It clears ``DONE``, ``FAIL`` and ``REFUSED`` when it starts and sets ``DONE`` when it ends. A finished march leaves the window empty, which it is whenever rebinning is disabled.
 
 Test ports
 ----------
@@ -260,7 +261,7 @@ Port                                                   Dir     Clock        Func
 ``scan_out[7:0]``                                      out                  chains 2 to 9 of the top
 ====================================================== ======= ============ ============================================================
 
-``reg_busy`` is ``CORE_STATUS.BUSY`` delayed by one ``core_clk`` cycle in a register that the core's ``core_clk`` reset clears (release 1.1). The shell samples it on ``hclk`` for power down and on ``core_clk`` for the return to bypass, so it must never pulse low while the core is busy, as the OR of its terms can while they hand over. Power down and the return to bypass therefore come one ``core_clk`` cycle (11.1 ns) later than ``BUSY`` falls. In release 1.0 the port was the OR itself, one cycle earlier. ``reg_busy`` falls at the ``core_clk`` edge at which ``m_axis`` takes the last beat of the last view. From there:
+``reg_busy`` is ``CORE_STATUS.BUSY`` delayed by one ``core_clk`` cycle in a register that the core's ``core_clk`` reset clears (release 1.1). The shell samples it on ``hclk`` for power down and on ``core_clk`` for the return to bypass, so it must never pulse low while the core is busy, as the OR of its terms can while they hand over. Power down and the return to bypass therefore come one ``core_clk`` cycle (11.1 ns) later than ``BUSY`` falls. In release 1.0 the port was the OR itself, one cycle earlier. ``reg_busy`` falls one ``core_clk`` edge after ``rbn_core``'s ``m_axis`` takes the last beat of the last view, which with ``m_axis_tready`` at 1 is the edge at which the top's ``m_axis`` takes it. From there:
 
 - a reading that waits in the bypass path leaves with its first beat 5 ``core_clk`` cycles after that last beat (2 for the shell's synchronizer, 1 for the source select, 2 for the output registers);
 - with ``CTRL.PWR_ON`` already cleared and the shell SIB closed, ``pwr_sw_req`` falls at the 11th ``hclk`` edge after that ``core_clk`` edge (2 for the synchronizer, 1 from ``ON`` to ``CLAMP``, 4 in ``CLAMP`` and 4 in ``RELEASE``).
@@ -270,23 +271,24 @@ Every core output is an active-high level with 0 as its safe value, and passes t
 Where requests meet
 -------------------
 
-================================================ ===================================================================
-Case                                             Outcome
-================================================ ===================================================================
-Read and write of one SRAM word in one cycle     Cannot happen: the writer never writes a slot that a started or pending view needs, and a bank does one access a cycle.
-Two taps of one sample on one bank               Cannot happen with the bank map: the four taps fall on banks ``b``, ``b+1``, ``b+4K`` and ``b+4K+1`` (mod 12), which differ for every ``K`` coprime with 12. The scheduler still grants taps one by one and the lane keeps the taps already read.
-Two lanes on one bank in one cycle               The lane with priority takes it, the other waits a cycle. Priority between lanes rotates every cycle.
-Writer and a lane on one bank in one cycle       The writer takes it.
-Two taps of one sample on one word               One read serves both.
-AHB access to a core register, core off          ERROR at once, no effect.
-AHB access to a core register, core in reset     ERROR at once, or as soon as ready is seen to fall, no effect.
-AHB access to a shell register, core off         Served as usual.
-``CTRL.PWR_ON`` cleared while rebinning          Power down waits until ``BUSY`` is 0 (software clears ``ENABLE``).
-``CTRL.PWR_ON`` cleared with the shell SIB open  Power down waits until the SIB is closed.
-March started while rebinning is enabled or busy Refused, ``REFUSED`` set in the bank's TDR, banks untouched.
-``ENABLE`` set while a march runs                ``BUSY`` is 1 during a march, the write is refused.
-``ENABLE`` cleared in mid-view                   The view completes, later complete views too, the rest are dropped.
-``ENABLE`` set in mid-reading                    The input changes to the core after the current reading.
-Table write while rebinning                      Ignored, ``REFUSED`` set.
-Power loss in mid-view                           Output leaves the core at once, the view is cut without ``tlast``.
-================================================ ===================================================================
+================================================== ===================================================================
+Case                                               Outcome
+================================================== ===================================================================
+Read and write of one SRAM word in one cycle       Cannot happen: the writer never writes a slot that a started or pending view needs, and a bank does one access a cycle.
+Two taps of one sample on one bank                 Cannot happen with the bank map: the four taps fall on banks ``b``, ``b+1``, ``b+4K`` and ``b+4K+1`` (mod 12), which differ for every ``K`` coprime with 12. The scheduler still grants taps one by one and the lane keeps the taps already read.
+Two lanes on one bank in one cycle                 The lane with priority takes it, the other waits a cycle. Priority between lanes rotates every cycle.
+Writer and a lane on one bank in one cycle         The writer takes it.
+Two taps of one sample on one word                 One read serves both.
+AHB access to a core register, core off            ERROR at once, no effect.
+AHB access to a core register, core in reset       ERROR at once, or as soon as ready is seen to fall, no effect.
+AHB access to a shell register, core off           Served as usual.
+``CTRL.PWR_ON`` cleared while rebinning            Power down waits until ``BUSY`` is 0 (software clears ``ENABLE``).
+``CTRL.PWR_ON`` cleared with the shell SIB open    Power down waits until the SIB is closed.
+March started while rebinning or a view is pending Refused, ``REFUSED`` set in the bank's TDR, banks untouched.
+March started while another bank's march runs      The march starts, since each bank has its own engine.
+``ENABLE`` set while a march runs                  ``BUSY`` is 1 during a march, the write is refused.
+``ENABLE`` cleared in mid-view                     The view completes, later complete views too, the rest are dropped.
+``ENABLE`` set in mid-reading                      The input changes to the core after the current reading.
+Table write while rebinning                        Ignored, ``REFUSED`` set.
+Power loss in mid-view                             Output leaves the core at once, the view is cut without ``tlast``.
+================================================== ===================================================================

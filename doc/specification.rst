@@ -76,7 +76,7 @@ The writer counts the readings that it accepts (``n``) from 0 at each entry to r
 
 The map is one to one within a reading, since the 384 words of a reading fill 32 words of every bank. Readings ``d`` apart are ``K * d mod 12`` banks apart, across the ring's wrap too, because ``rho`` follows the running count and not the slot. ``K`` must be coprime with 12.
 
-The writer checks each reading (index, focal position and length) and stalls ``s_axis_tready`` before it would write a reading that is 64 or more ahead of the oldest view not yet finished (the high-water mark).
+The writer checks the readings (Interface, section Malformed readings) and stalls ``s_axis_tready`` before it would write a reading that is 64 or more ahead of the oldest view not yet finished (the high-water mark).
 
 Bank map and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ AHB-Lite on ``hclk`` reaches the core's registers through a four-phase request a
 Power sequencer
 ~~~~~~~~~~~~~~~
 
-The sequencer runs on ``hclk`` with ``hresetn``. It raises ``pwr_sw_req`` only while the synchronized ``pwr_sw_ack`` is low, so a stale acknowledge from an earlier cycle is never taken. Power up asserts ``pwr_sw_req``, waits for the acknowledge with a timeout, enables the core clock, holds the core reset for 16 cycles, releases the clamps and then the reset. Power down needs the core idle and the shell SIB closed. It sets the clamps, asserts the reset, stops the clock, drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall. If ``pwr_sw_ack`` falls while the core is on, the clamps and then the reset are applied at once and ``ERROR.PWR_LOST`` is set. The states and their encoding are in the Interface note.
+The sequencer runs on ``hclk`` with ``hresetn``. It raises ``pwr_sw_req`` only while the synchronized ``pwr_sw_ack`` is low, so a stale acknowledge from an earlier cycle is never taken. Power up asserts ``pwr_sw_req``, waits for the acknowledge with a timeout, enables the core clock, holds the core reset, opens the clamps and releases the reset one cycle later. Power down needs the core idle and the shell SIB closed. It sets the clamps, asserts the reset, stops the clock, drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall. If ``pwr_sw_ack`` falls while the core is on, the clamps and then the reset are applied at once and ``ERROR.PWR_LOST`` is set. The states and their encoding are in the Interface note.
 
 Test mode
 ~~~~~~~~~
@@ -265,7 +265,7 @@ Test
 ----
 
 - Scan chains stay within one power domain: chains 0 and 1 in the shell, chains 2 to 9 in the core, on ``scan_in[9:0]`` and ``scan_out[9:0]``. The clock gate has a test enable. A chain that changes clock gets a lockup latch, and no chain ends on the first stage of a synchronizer.
-- Memory BIST runs at 90 MHz. Each bank has its own March C- engine on its ``A_BIST`` port, reached from the chip's TAP through the 1687 segment: the shell SIB opens the core's segment, and inside the core each bank has its own SIB and test data register. A march starts only while rebinning is disabled and the banks are idle, and a finished march leaves the window empty. The engine holds the memory enable low in the cycle before and after ``A_BIST_EN`` changes, as the datasheet asks.
+- Memory BIST runs at 90 MHz. Each bank has its own March C- engine on its ``A_BIST`` port, reached from the chip's TAP through the 1687 segment: the shell SIB opens the core's segment, and inside the core each bank has its own SIB and test data register. A march starts only while rebinning is disabled, no view is pending or being emitted and the bank's own march is not running. A march on another bank does not refuse it. A finished march leaves the window empty. The engine holds the memory enable low in the cycle before and after ``A_BIST_EN`` changes, as the datasheet asks.
 - The shell holds its SIB closed, and the core's ``ijtag_so`` clamped, whenever the core is not on and until the core's ``tck`` reset has ended. The hold reaches the SIB through a ``tck`` synchronizer and takes effect only outside Shift-DR.
 
 Floorplan
