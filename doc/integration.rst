@@ -105,6 +105,7 @@ Timing               Both asynchronous. ``pwr_sw_req`` comes from an ``hclk`` re
 Power up             The acknowledge must rise within ``PWR_TIMEOUT - 1`` ``hclk`` cycles of the request, which leaves two cycles for the synchronizer.
 Timeout              Without an acknowledge the request falls ``PWR_TIMEOUT + 1`` cycles after it rose, 65,536 cycles or 873.8 us at the reset value ``0xFFFF`` and 75 MHz. The sequencer sets ``ERROR.PWR_TIMEOUT`` and waits for the acknowledge to be low before it returns to ``OFF``.
 Power down           After the request falls the board switches VDD_SW off and then drops the acknowledge. The sequencer waits for that without a limit.
+Fabric reset         ``hresetn`` leaves the request at 1 while the acknowledge is 1. After the release the sequencer passes ``CLAMP`` and ``RELEASE`` (4 ``hclk`` cycles each) and then drops it. With the acknowledge low the request falls at once.
 Stale acknowledge    The request rises only after the synchronized acknowledge has been seen low, and the synchronizer resets to 1. An acknowledge still high after ``hresetn`` alone, a timeout or a withdrawn request keeps the block off (``STATUS.ACK`` reads 1) and is never taken for a new request.
 Lost acknowledge     A fall in ``CLOCK``, ``RESET`` or ``ON``, or in ``CLAMP`` and ``RELEASE`` while the request is still high, is a power loss. The sequencer drops the request, sets ``ERROR.PWR_LOST`` and clamps the core at once. The board drops the acknowledge ahead of the supply by the margin of Interface, section Power handshake.
 Test mode            ``pwr_sw_req`` stays 1 while ``test_mode`` is 1, so VDD_SW stays on through scan.

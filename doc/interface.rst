@@ -22,10 +22,10 @@ The three clocks are asynchronous to each other. Each reset is asserted asynchro
 What a reset of one domain alone does:
 
 - ``core_rst_n``: the shell's stream logic and the whole core (its ``core_clk`` logic) are reset. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while it is low. Beats in the bypass registers are lost. The core loses its geometry tables and leaves rebinning (``CORE_STATUS.ENABLE`` and ``TABLES_VALID`` read 0), and its register bus drops ready, so a core access in progress ends with ERROR. The power state, the shell registers and the 1687 network keep their state. Rebinning can start again only after every table entry has been written again and ``CORE_CTRL.ENABLE`` is set again.
-- ``hresetn``: the AHB-Lite slave, the shell registers and the power sequencer are reset. The sequencer then clamps the core and takes it down through the normal power down order (clamps first, then core reset, then clock, then ``pwr_sw_req``). The output switches to bypass at once (a rebinned view in progress is cut) and bypass traffic goes on without a pause. ``pwr_sw_req`` rises again only after software sets ``CTRL.PWR_ON`` and the synchronized ``pwr_sw_ack`` has been seen low.
+- ``hresetn``: the AHB-Lite slave, the shell registers and the power sequencer are reset. The reset sets the clamps at once, and the core reset and the clock stop follow in the normal power down order. While ``pwr_sw_ack`` is 1, ``pwr_sw_req`` stays 1 through the reset, and after the release the sequencer goes through ``CLAMP`` and ``RELEASE`` (4 ``hclk`` cycles each) and then drops it, as in a normal power down. While ``pwr_sw_ack`` is 0 the domain is off, and ``pwr_sw_req`` falls at once. The output switches to bypass at once (a rebinned view in progress is cut) and bypass traffic goes on without a pause. ``pwr_sw_req`` rises again only after software sets ``CTRL.PWR_ON`` and the synchronized ``pwr_sw_ack`` has been seen low.
 - ``ijtag_rst_n``: the shell SIB closes and the core's bank SIBs and test data registers are reset. A march in progress runs to its end, and its result is kept in the engine and captured by the next read of the bank's register.
 
-No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is 0 while ``core_rst_n`` is low or its synchronizer has not released, ``ahb_hreadyout`` is 1 and no transfer is taken while ``hresetn`` is low, and the 1687 segment shifts only the shell SIB until the core's ``tck`` reset has ended.
+No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is 0 while ``core_rst_n`` is low or its synchronizer has not released, ``ahb_hreadyout`` is 1 and no transfer is taken while ``hresetn`` is low, and the 1687 segment shifts only the shell SIB until the core's ``tck`` reset has ended. A transfer whose address phase comes after ``hresetn`` has risen is taken, also in the first cycle. Its data phase has wait states (``ahb_hreadyout`` 0 with OKAY) until the shell registers leave reset at the second ``hclk`` edge after the rise, and is then served as usual.
 
 Input stream
 ------------
@@ -213,7 +213,7 @@ Bits  Update (shifted in)                          Capture (shifted out)
 15    unused                                       0
 ===== ============================================ ============================================
 
-A march starts when ``START`` rises while rebinning is disabled, no view is pending or being emitted and the bank's own march is not running. Otherwise ``REFUSED`` is set and nothing else happens. A march on another bank does not refuse it. The march is March C- over the bank's 2,048 words on its BIST port at ``core_clk``, with all-zero and all-one words. It clears ``DONE``, ``FAIL`` and ``REFUSED`` when it starts and sets ``DONE`` when it ends. A finished march leaves the window empty, which it is whenever rebinning is disabled.
+A march starts when ``START`` rises while rebinning is disabled, no view is pending or being emitted and the bank's own march is not running. Otherwise ``REFUSED`` is set and nothing else happens. A march on another bank does not refuse it. After a core reset a rise counts only once ``START`` has been seen at 0, so a ``START`` left at 1 in the register starts no march. The march is March C- over the bank's 2,048 words on its BIST port at ``core_clk``, with all-zero and all-one words. It clears ``DONE``, ``FAIL`` and ``REFUSED`` when it starts and sets ``DONE`` when it ends. A finished march leaves the window empty, which it is whenever rebinning is disabled.
 
 Test ports
 ----------

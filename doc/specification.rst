@@ -175,7 +175,7 @@ AHB-Lite on ``hclk`` reaches the core's registers through a four-phase request a
 Power sequencer
 ~~~~~~~~~~~~~~~
 
-The sequencer runs on ``hclk`` with ``hresetn``. It raises ``pwr_sw_req`` only while the synchronized ``pwr_sw_ack`` is low, so a stale acknowledge from an earlier cycle is never taken. Power up asserts ``pwr_sw_req``, waits for the acknowledge with a timeout, enables the core clock, holds the core reset, opens the clamps and releases the reset one cycle later. Power down needs the core idle and the shell SIB closed. It sets the clamps, asserts the reset, stops the clock, drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall. If ``pwr_sw_ack`` falls while the core is on, the clamps and then the reset are applied at once and ``ERROR.PWR_LOST`` is set. The states and their encoding are in the Interface note.
+The sequencer runs on ``hclk`` with ``hresetn``. It raises ``pwr_sw_req`` only while the synchronized ``pwr_sw_ack`` is low, so a stale acknowledge from an earlier cycle is never taken. Power up asserts ``pwr_sw_req``, waits for the acknowledge with a timeout, enables the core clock, holds the core reset, opens the clamps and releases the reset one cycle later. Power down needs the core idle and the shell SIB closed. It sets the clamps, asserts the reset, stops the clock, drops ``pwr_sw_req`` and waits for ``pwr_sw_ack`` to fall. If ``pwr_sw_ack`` falls while the core is on, the clamps and then the reset are applied at once and ``ERROR.PWR_LOST`` is set. ``hresetn`` clears the sequencer to ``OFF``, which sets the clamps, asks for the core reset and stops the clock, but not the request register while ``pwr_sw_ack`` is 1. Out of reset, the sequencer finds the request still up, passes ``CLAMP`` and ``RELEASE`` and drops it, as in a normal power down. The states and their encoding are in the Interface note.
 
 Test mode
 ~~~~~~~~~

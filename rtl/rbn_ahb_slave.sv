@@ -2,6 +2,7 @@
 module rbn_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        bus_rst_n,     // hresetn itself, for the address phase
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -54,9 +55,15 @@ module rbn_ahb_slave (
   localparam logic [9:0] ADDR_TIMEOUT = 10'h004;
 
   // ADDRESS PHASE
+  // A master that leaves hresetn with this slave can start a transfer at the first
+  // hclk edge after it sees the release, an edge before u_hclk_reset_sync lets the
+  // shell go. The address phase registers therefore leave reset with hresetn itself,
+  // which is safe because the bus is idle around the release, and a data phase waits
+  // (OKAY with hreadyout low) until the shell registers have left reset too.
   logic [2:0] phase;
   logic [9:0] word;          // word address of the data phase
   logic       write;
+  logic       refused;       // core access refused in the address phase
   logic       transfer;
   logic       malformed;
   logic       start_refused;
@@ -65,15 +72,19 @@ module rbn_ahb_slave (
   assign malformed     = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'b00);
   assign start_refused = transfer & !malformed & ahb_haddr[11] & !ready_synced;
 
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= IDLE;
-      word  <= '0;
-      write <= 1'b0;
+  always_ff @(posedge hclk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      phase   <= IDLE;
+      word    <= '0;
+      write   <= 1'b0;
+      refused <= 1'b0;
     end else begin
       if (ahb_hreadyout) begin
-        word  <= ahb_haddr[11:2];
-        write <= ahb_hwrite;
+        if (transfer) begin
+          word  <= ahb_haddr[11:2];
+          write <= ahb_hwrite;
+        end
+        refused <= start_refused;
         if (!transfer) begin
           phase <= IDLE;
         end else if (malformed | start_refused) begin
@@ -83,7 +94,7 @@ module rbn_ahb_slave (
         end else begin
           phase <= SHELL;
         end
-      end else if (phase == ERROR1 || access_error) begin
+      end else if (rst_n && (phase == ERROR1 || access_error)) begin
         phase <= ERROR2;
       end
     end
@@ -93,7 +104,9 @@ module rbn_ahb_slave (
   always_comb begin
     ahb_hreadyout = 1'b1;
     ahb_hresp     = 1'b0;
-    case (phase)
+    if (!rst_n && phase != IDLE) begin
+      ahb_hreadyout = 1'b0;
+    end else case (phase)
       CORE: begin
         ahb_hreadyout = access_done;
         ahb_hresp     = access_error;
@@ -167,7 +180,7 @@ module rbn_ahb_slave (
         error_timeout <= 1'b0;
       end
 
-      if (access_error | (ahb_hreadyout & start_refused)) begin
+      if (access_error | (phase == ERROR1 & refused)) begin
         error_bridge <= 1'b1;
       end else if (error_clear[2]) begin
         error_bridge <= 1'b0;

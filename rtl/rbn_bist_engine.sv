@@ -67,6 +67,9 @@ module rbn_bist_engine (
   assign first_address = (element == 3'd2 || element == 3'd3) ? LAST_WORD : 11'd0;
 
   // START
+  // start_last resets to 1, and so does START's synchronizer, so that a START
+  // left at 1 in the TDR across a core reset is no rise: a march needs START
+  // seen at 0 after the reset first.
   logic start_last;
   logic start_rise;
 
@@ -84,7 +87,7 @@ module rbn_bist_engine (
       address    <= '0;
       second     <= 1'b0;
       wait_count <= '0;
-      start_last <= 1'b0;
+      start_last <= 1'b1;
       running    <= 1'b0;
       done       <= 1'b0;
       refused    <= 1'b0;

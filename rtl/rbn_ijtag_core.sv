@@ -27,7 +27,10 @@ module rbn_ijtag_core #(
   logic [BANKS-1:0] fail_tck;
   logic [BANKS-1:0] refused_tck;
 
-  rbn_sync #(.WIDTH(BANKS), .RESET_VALUE('0)) u_start_sync (
+  // START keeps its level in the tck TDR across a core reset. Its copy on
+  // core_clk resets to 1, so that the engine sees no rise until START has
+  // been 0 (rbn_bist_engine's start_last resets to 1 as well).
+  rbn_sync #(.WIDTH(BANKS), .RESET_VALUE('1)) u_start_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (start_tck),

@@ -68,7 +68,6 @@ module rbn_power_seq (
     if (!rst_n) begin
       state          <= OFF;
       count          <= '0;
-      switch_request <= 1'b0;
       clock_enable   <= 1'b0;
       clamp_open     <= 1'b0;
       core_reset     <= 1'b1;
@@ -82,25 +81,25 @@ module rbn_power_seq (
 
       case (state)
         OFF: begin
-          if (power_on & !ack_synced) begin
-            switch_request <= 1'b1;
-            count          <= '0;
-            state          <= REQUEST;
+          if (switch_request) begin
+            count <= '0;
+            state <= CLAMP;
+          end else if (power_on & !ack_synced) begin
+            count <= '0;
+            state <= REQUEST;
           end
         end
 
         REQUEST: begin
           if (!power_on) begin
-            switch_request <= 1'b0;
-            state          <= WAIT_ACK_LOW;
+            state <= WAIT_ACK_LOW;
           end else if (ack_synced) begin
             clock_enable <= 1'b1;
             count        <= '0;
             state        <= CLOCK;
           end else if (count == timeout) begin
-            switch_request <= 1'b0;
-            timed_out      <= 1'b1;
-            state          <= WAIT_ACK_LOW;
+            timed_out <= 1'b1;
+            state <= WAIT_ACK_LOW;
           end
         end
 
@@ -108,7 +107,6 @@ module rbn_power_seq (
           if (!ack_synced) begin
             // Power lost. Clamps and reset are requested at once, and the
             // top holds the reset back until the stream clamps are set.
-            switch_request <= 1'b0;
             clamp_open     <= 1'b0;
             core_reset     <= 1'b1;
             core_on        <= 1'b0;
@@ -148,8 +146,7 @@ module rbn_power_seq (
 
         RELEASE: begin
           if (count == RELEASE_CYCLES - 16'd1) begin
-            switch_request <= 1'b0;
-            state          <= WAIT_ACK_LOW;
+            state <= WAIT_ACK_LOW;
           end
         end
 
@@ -162,9 +159,63 @@ module rbn_power_seq (
 
       // An acknowledge that falls during power down is still a loss
       if ((state == CLAMP || state == RELEASE) && switch_request && !ack_synced) begin
-        switch_request <= 1'b0;
-        lost           <= 1'b1;
+        lost <= 1'b1;
       end
+    end
+  end
+
+  // SWITCH REQUEST
+  // hresetn leaves the request up while the board acknowledges it. The reset has
+  // closed the clamps, asked for the core reset and stopped the clock, and after its
+  // release the state machine goes from OFF through CLAMP and RELEASE and drops the
+  // request, as in a normal power down. With the acknowledge low the domain is off,
+  // so the request clears at once, at power-up too.
+  logic request_next;
+  logic request_clear_n;
+
+  always_comb begin
+    request_next = switch_request;
+    case (state)
+      OFF: begin
+        if (power_on & !ack_synced) begin
+          request_next = 1'b1;
+        end
+      end
+
+      REQUEST: begin
+        if (!power_on || (!ack_synced && count == timeout)) begin
+          request_next = 1'b0;
+        end
+      end
+
+      CLOCK, RESET, ON: begin
+        if (!ack_synced) begin
+          request_next = 1'b0;
+        end
+      end
+
+      RELEASE: begin
+        if (count == RELEASE_CYCLES - 16'd1) begin
+          request_next = 1'b0;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    if ((state == CLAMP || state == RELEASE) && !ack_synced) begin
+      request_next = 1'b0;
+    end
+  end
+
+  assign request_clear_n = rst_n | pwr_sw_ack;
+
+  always_ff @(posedge hclk or negedge request_clear_n) begin
+    if (!request_clear_n) begin
+      switch_request <= 1'b0;
+    end else begin
+      switch_request <= request_next;
     end
   end
 

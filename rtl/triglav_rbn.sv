@@ -165,6 +165,7 @@ module triglav_rbn (
   rbn_ahb_slave u_ahb (
     .hclk            (hclk),
     .rst_n           (hresetn_synced),
+    .bus_rst_n       (hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
