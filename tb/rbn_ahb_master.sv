@@ -45,13 +45,38 @@ module rbn_ahb_master (
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           input logic [2:0] size, output logic [31:0] read_data, output bit error,
                           output int waits);
-    bit ready;
     @(negedge hclk);
+    drive_address(write, address, size);
+    finish_transfer(data, read_data, error, waits);
+  endtask
+
+  // First transfer after hresetn. The address phase is driven 1 ns after the first rising
+  // edge at which hresetn is seen high, as a master leaving reset with the slave would, so
+  // the slave takes it at the next edge.
+  task automatic transfer_after_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      input logic [2:0] size, output logic [31:0] read_data,
+                                      output bit error, output int waits);
+    @(posedge hclk);
+    while (!hresetn)
+      @(posedge hclk);
+    #(1ns);
+    drive_address(write, address, size);
+    @(negedge hclk);
+    finish_transfer(data, read_data, error, waits);
+  endtask
+
+  task automatic drive_address(input bit write, input logic [11:0] address, input logic [2:0] size);
     hsel = 1'b1;
     haddr = address;
     htrans = 2'b10;
     hwrite = write;
     hsize = size;
+  endtask
+
+  // Address phase held until hready, then the data phase from the next falling edge
+  task automatic finish_transfer(input logic [31:0] data, output logic [31:0] read_data, output bit error,
+                                 output int waits);
+    bit ready;
     #(1ns);
     ready = hready;
     while (!ready) begin

@@ -46,6 +46,23 @@ module triglav_rbn_tb;
   always @(posedge hclk)
     hclk_cycle = hclk_cycle + 1;
 
+  real hclk_edge_ns = 0.0;
+  real hclk_period_ns = 13.333;
+
+  always @(posedge hclk) begin
+    hclk_period_ns = $realtime - hclk_edge_ns;
+    hclk_edge_ns = $realtime;
+  end
+
+  // True when an hclk rising edge falls between the two times, 1 ns or more from either
+  function automatic bit hclk_edge_between(real from_ns, real to_ns);
+    real edge_ns;
+    edge_ns = hclk_edge_ns + hclk_period_ns;
+    while (edge_ns <= from_ns + 1.0)
+      edge_ns += hclk_period_ns;
+    return edge_ns < to_ns - 1.0;
+  endfunction
+
   // RESETS
   // They start high and fall at 2 ns, so that every asynchronous reset sees an edge.
   logic core_rst_n = 1'b1;
@@ -314,6 +331,8 @@ module triglav_rbn_tb;
   bit cut_allowed = 1'b0;
   int cuts = 0;
   int views_seen = 0;
+  longint view_beats = 0;
+  real view_beat_ns = 0.0;                   // rising edge at which the last view beat was taken
   int bypass_seen = 0;
   longint view_first_cycle[$];
   longint view_last_cycle[$];
@@ -321,6 +340,7 @@ module triglav_rbn_tb;
   real view_last_ns[$];
   int switch_reading[$];
   int switch_to_core[$];
+  longint switch_cycle[$];
   longint leave_cycle = -1;
   bit latency_watch = 1'b0;
   int latency_longest = 0;
@@ -352,6 +372,7 @@ module triglav_rbn_tb;
   function automatic void enter_core_block(int r);
     switch_reading.push_back(r);
     switch_to_core.push_back(1);
+    switch_cycle.push_back(core_cycle);
     block_kind = BLOCK_CORE;
     core = new();
     core.enter(tables);
@@ -377,6 +398,7 @@ module triglav_rbn_tb;
       end
     switch_reading.push_back(r);
     switch_to_core.push_back(0);
+    switch_cycle.push_back(core_cycle);
     block_kind = BLOCK_BYPASS;
     bypass_next = r;
   endfunction
@@ -474,6 +496,8 @@ module triglav_rbn_tb;
 
     // view beat
     if (out_kind == OUT_VIEW) begin
+      view_beats++;
+      view_beat_ns = $realtime - 1.0 + 0.5 * core_period;
       expected = out_view.beat(out_beat);
       if (data != expected || user != 16'(out_view.count) || last != (out_beat == VIEW_BEATS - 1))
         fail($sformatf("view %0d beat %0d (row %0d, columns %0d..%0d): got %h user %h last %0d, expected %h user %h",
@@ -607,6 +631,31 @@ module triglav_rbn_tb;
       req_run = 0;
     end
   end
+
+  real reset_fall_ns = 0.0;
+  real reset_rise_ns = 0.0;
+  longint reset_rise_cycle = 0;
+  real request_fall_ns = 0.0;
+  longint request_fall_cycle = 0;
+
+  always @(negedge pwr_sw_req) begin
+    request_fall_ns = $realtime;
+    request_fall_cycle = hclk_cycle;
+  end
+
+  // hresetn falls 4.4 ns after an hclk edge and rises release_ns after the edge hold_cycles later
+  task automatic pulse_hresetn(input int hold_cycles, input real release_ns);
+    @(posedge hclk);
+    #(4.4ns);
+    hresetn = 1'b0;
+    reset_fall_ns = $realtime;
+    repeat (hold_cycles)
+      @(posedge hclk);
+    #(release_ns * 1ns);
+    hresetn = 1'b1;
+    reset_rise_ns = $realtime;
+    reset_rise_cycle = hclk_cycle;
+  endtask
 
   // REGISTER ACCESS
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -775,6 +824,38 @@ module triglav_rbn_tb;
     end
     check(length == 13, $sformatf("%s: path is %0d bits with the shell SIB opened, expected 13", what, length));
   endtask
+
+  // LAST VIEW OF A DRAIN
+  // Once tail_views is set, the sink holds the last view's final three beats in the shell's output
+  // registers and the core, and lets them go at a negedge chosen so that an hclk edge falls in the
+  // cycle after the core hands over the last beat. A busy that fell a cycle early would then reach
+  // the sequencer one hclk edge early.
+  int tail_views = 0;
+  int tail_hclk_edges = 0;
+  bit tail_done = 1'b0;
+
+  initial begin
+    wait (tail_views > 0);
+    while (!(views_seen == tail_views - 1 && out_kind == OUT_VIEW && out_beat >= VIEW_BEATS - 3))
+      @(posedge core_clk);
+    sink_manual = 1'b1;
+    @(negedge core_clk);
+    m_axis_tready = 1'b0;
+    repeat (200)
+      @(negedge core_clk);
+    while (!hclk_edge_between($realtime + 1.5 * core_period, $realtime + 2.5 * core_period))
+      @(negedge core_clk);
+    m_axis_tready = 1'b1;
+
+    while (views_seen < tail_views)
+      @(posedge core_clk);
+    while (pwr_sw_req && tail_hclk_edges < 40) begin
+      @(posedge hclk);
+      tail_hclk_edges++;
+      #(1ns);
+    end
+    tail_done = !pwr_sw_req;
+  end
 
   // PLUSARG RUNS
   int watchdog_us = 3000;
@@ -1240,6 +1321,111 @@ module triglav_rbn_tb;
     queue_readings(12);
     drain(30000, "core reset rebinning again");
     check(views_seen == 2, $sformatf("core reset: %0d views after the tables were rewritten, expected 2", views_seen));
+
+    march_over_core_reset();
+  endtask
+
+  // START LEFT AT 1 OVER A CORE RESET
+  localparam int MARCH_BANK = 6;
+  localparam logic [11:0] MARCH_BANKS = 12'h040;
+
+  task automatic scan_start(input bit start, input bit update, output logic [15:0] tdr);
+    path_t seen;
+    u_ijtag.scan(29, path_bits(1'b1, MARCH_BANKS, MARCH_BANKS, start ? MARCH_BANKS : 12'h000), 1'b1, update, seen);
+    tdr = tdr_value(seen, MARCH_BANK, MARCH_BANKS);
+  endtask
+
+  task automatic wait_march_done(input string what);
+    logic [15:0] tdr;
+    int polls;
+    polls = 0;
+    tdr = 16'h0001;
+    while (tdr[0] && polls < 40) begin
+      #(10us);
+      scan_start(1'b1, 1'b0, tdr);
+      polls++;
+    end
+    check(tdr[3:0] == 4'b0010, $sformatf("%s: bank %0d TDR %h, expected done without fail", what, MARCH_BANK, tdr));
+  endtask
+
+  task automatic pulse_core_reset();
+    hold_exempt = 1'b1;
+    @(posedge core_clk);
+    #(1ns);
+    core_rst_n = 1'b0;
+    restart_scoreboard();
+    repeat (4)
+      @(posedge core_clk);
+    #(1ns);
+    core_rst_n = 1'b1;
+    repeat (4)
+      @(posedge core_clk);
+    hold_exempt = 1'b0;
+  endtask
+
+  // The bank stays idle after the reset, and table writes and ENABLE are taken.
+  task automatic check_no_march(input string what);
+    logic [15:0] tdr;
+    repeat (40)
+      @(posedge tck);
+    scan_start(1'b1, 1'b0, tdr);
+    check(tdr[3:0] == 4'b0000, $sformatf("%s: bank %0d TDR %h with START left at 1, expected idle", what, MARCH_BANK,
+                                         tdr));
+    wait_ready(what);
+    expect_read(ADDR_CORE_STATUS, 32'h2, 32'h0, $sformatf("%s: CORE_STATUS.BUSY", what));
+    load_tables(rbn_geometry::random_tables(2, stimulus));
+    expect_read(ADDR_CORE_ERROR, 32'h8, 32'h0, $sformatf("%s: CORE_ERROR.REFUSED after the table writes", what));
+    set_enable(1'b1);
+    expect_read(ADDR_CORE_STATUS, 32'h1, 32'h1, $sformatf("%s: CORE_STATUS.ENABLE", what));
+    expect_read(ADDR_CORE_ERROR, 32'h8, 32'h0, $sformatf("%s: CORE_ERROR.REFUSED after ENABLE", what));
+    set_enable(1'b0);
+    wait_idle(2000, what);
+    write_ok(ADDR_ERROR, 32'hF);
+  endtask
+
+  task automatic march_over_core_reset();
+    path_t seen;
+    int length;
+    logic [15:0] tdr;
+    set_enable(1'b0);
+    wait_idle(2000, "march over a core reset");
+    expect_read(ADDR_STATUS, 32'h37, 32'h34, "march over a core reset: STATUS");
+    write_ok(ADDR_ERROR, 32'hF);
+    open_shell("march over a core reset");
+    u_ijtag.scan(13, path_bits(1'b1, 12'h000, MARCH_BANKS, 12'h000), 1'b1, 1'b1, seen);
+    u_ijtag.measure(length);
+    check(length == 29, $sformatf("march over a core reset: path %0d bits with bank %0d open, expected 29", length,
+                                  MARCH_BANK));
+
+    // reset in the march
+    scan_start(1'b1, 1'b1, tdr);
+    repeat (40)
+      @(posedge tck);
+    scan_start(1'b1, 1'b0, tdr);
+    check(tdr[3:0] == 4'b0001,
+          $sformatf("march over a core reset: bank %0d TDR %h, expected running", MARCH_BANK, tdr));
+    pulse_core_reset();
+    check_no_march("core reset in a march");
+
+    // reset after the march, START still 1
+    scan_start(1'b0, 1'b1, tdr);
+    scan_start(1'b1, 1'b1, tdr);
+    wait_march_done("march before a core reset");
+    pulse_core_reset();
+    check_no_march("core reset after a march");
+
+    // a real rise still starts a march
+    scan_start(1'b0, 1'b1, tdr);
+    scan_start(1'b1, 1'b1, tdr);
+    repeat (40)
+      @(posedge tck);
+    scan_start(1'b1, 1'b0, tdr);
+    check(tdr[3:0] == 4'b0001, $sformatf("START raised after a core reset: bank %0d TDR %h, expected running",
+                                         MARCH_BANK, tdr));
+    expect_read(ADDR_CORE_STATUS, 32'h2, 32'h2, "BUSY in a march after a core reset");
+    wait_march_done("march after a core reset");
+    scan_start(1'b0, 1'b1, tdr);
+    wait_idle(200, "march after a core reset");
   endtask
 
   // FABRIC RESET ALONE
@@ -1266,17 +1452,17 @@ module triglav_rbn_tb;
     repeat (5)
       @(posedge hclk);
     #(4.4ns);
-    check(pwr_sw_req == 1'b0, "fabric reset: pwr_sw_req high in reset");
+    check(pwr_sw_req == 1'b1, "fabric reset: pwr_sw_req fell in reset with pwr_sw_ack high");
     hresetn = 1'b1;
 
-    // first hclk cycle after the reset: the write must not be taken
+    // first hclk cycle after the reset: the write must be taken
     access(1'b1, ADDR_PWR_TIMEOUT, 32'h0000_1234, data, error);
     @(posedge hclk);
 
     // immediate power up while the switch still holds its acknowledge
     write_ok(ADDR_CTRL, 32'd1);
     check(pwr_sw_ack == 1'b1, "fabric reset: the slow switch had already dropped its acknowledge");
-    expect_read(ADDR_PWR_TIMEOUT, 32'hFFFF, 32'hFFFF, "write in the first cycle after hresetn");
+    expect_read(ADDR_PWR_TIMEOUT, 32'hFFFF, 32'h1234, "write in the first cycle after hresetn");
     expect_read(ADDR_ERROR, 32'hF, 32'h0, "ERROR after hresetn");
     start = hclk_cycle;
     while (pwr_sw_ack && hclk_cycle - start < 1000)
@@ -1293,6 +1479,204 @@ module triglav_rbn_tb;
     check(stall_longest <= 8, $sformatf("fabric reset: bypass input stalled %0d cycles", stall_longest));
     check(cuts == 1, $sformatf("fabric reset: %0d cut views, expected 1", cuts));
     cut_allowed = 1'b0;
+
+    fabric_reset_in_view();
+    fabric_reset_long_hold();
+    first_transfers();
+    fabric_reset_in_request();
+    fabric_reset_stale_ack();
+  endtask
+
+  // FABRIC RESET WITH THE CORE ON
+  // With the acknowledge high, pwr_sw_req must stay up through the reset and through CLAMP and
+  // RELEASE after it. STATUS is polled from the first cycle after the release to see both states.
+  task automatic follow_fabric_power_down(input string what);
+    int state;
+    bit [7:0] seen;
+    int edges;
+    longint start;
+    seen = '0;
+    start = hclk_cycle;
+    while (pwr_sw_req && hclk_cycle - start < 60) begin
+      read_state(state);
+      seen[state] = 1'b1;
+    end
+    edges = int'(request_fall_cycle - reset_rise_cycle);
+    $display("note: %s: pwr_sw_req fell %0d hclk edges after hresetn rose, states seen %b", what, edges, seen);
+    check(!pwr_sw_req, $sformatf("%s: pwr_sw_req still high 60 hclk cycles after hresetn rose", what));
+    check(request_fall_ns > reset_rise_ns && edges >= 8,
+          $sformatf("%s: pwr_sw_req fell %0.1f ns after hresetn fell (held %0.1f ns), expected 8 hclk edges or more %s",
+                    what, request_fall_ns - reset_fall_ns, reset_rise_ns - reset_fall_ns, "after it rose"));
+    check(seen[STATE_CLAMP] && seen[STATE_RELEASE],
+          $sformatf("%s: STATUS.STATE gave no CLAMP and RELEASE while pwr_sw_req was held (states seen %b)", what,
+                    seen));
+
+    // OFF once the switch lets go, then on again
+    read_state(state);
+    if (pwr_sw_ack)
+      check(state == STATE_WAIT_ACK_LOW, $sformatf("%s: state %0d after the request fell, expected WAIT_ACK_LOW", what,
+                                                   state));
+    start = hclk_cycle;
+    while (pwr_sw_ack && hclk_cycle - start < 1000)
+      @(posedge hclk);
+    wait_state(STATE_OFF, 100, what);
+    check(!pwr_sw_req, $sformatf("%s: pwr_sw_req high in OFF without PWR_ON", what));
+    expect_read(ADDR_CTRL, 32'h1, 32'h0, $sformatf("%s: CTRL", what));
+    power_up($sformatf("%s, power up again", what));
+  endtask
+
+  // The view is cut at once, since the clamps are set long before the request falls.
+  task automatic fabric_reset_in_view();
+    int cuts_before;
+    longint beats_before;
+    load_tables(rbn_geometry::random_tables(3, stimulus));
+    set_enable(1'b1);
+    queue_readings(30);
+    wait_view_beat(views_seen, 300, 30000, "fabric reset in a view");
+
+    cut_allowed = 1'b1;
+    cuts_before = cuts;
+    fork
+      pulse_hresetn(4, 0.5 * hclk_period_ns);
+      begin
+        wait (!hresetn);
+        beats_before = view_beats;
+      end
+    join
+    follow_fabric_power_down("fabric reset in a view");
+    check(view_beat_ns < request_fall_ns,
+          $sformatf("fabric reset in a view: a view beat left m_axis %0.1f ns after pwr_sw_req fell",
+                    view_beat_ns - request_fall_ns));
+    check(view_beats - beats_before <= 2,
+          $sformatf("fabric reset in a view: %0d view beats left after hresetn fell, expected 2 at most",
+                    view_beats - beats_before));
+    drain(30000, "fabric reset in a view");
+    check(cuts == cuts_before + 1, $sformatf("fabric reset in a view: %0d cut views, expected 1", cuts - cuts_before));
+    check(switch_to_core[switch_to_core.size() - 1] == 0, "fabric reset in a view: output did not return to bypass");
+    cut_allowed = 1'b0;
+  endtask
+
+  // Bypass traffic, the core on and idle, hresetn released late in the cycle
+  task automatic fabric_reset_long_hold();
+    queue_readings(6);
+    repeat (300)
+      @(posedge core_clk);
+    pulse_hresetn(40, 0.75 * hclk_period_ns);
+    follow_fabric_power_down("fabric reset held 40 cycles");
+    drain(30000, "fabric reset held 40 cycles");
+  endtask
+
+  // With the acknowledge low the domain is off, and the request falls with hresetn.
+  // hresetn in WAIT_ACK_LOW, with the request down and the slow switch still
+  // acknowledging. A power up asked for at once must wait for the acknowledge
+  // to fall, or the switch model fails the request.
+  task automatic fabric_reset_stale_ack();
+    int rises;
+    longint start;
+    write_ok(ADDR_CTRL, 32'd0);
+    wait_state(STATE_WAIT_ACK_LOW, 200, "fabric reset in WAIT_ACK_LOW");
+    @(posedge hclk);
+    #(3ns);
+    hresetn = 1'b0;
+    repeat (3)
+      @(posedge hclk);
+    #(2ns);
+    hresetn = 1'b1;
+    rises = u_switch.rises;
+    write_ok(ADDR_CTRL, 32'd1);
+    check(pwr_sw_ack == 1'b1, "fabric reset in WAIT_ACK_LOW: the slow switch had already dropped its acknowledge");
+    start = hclk_cycle;
+    while (pwr_sw_ack && hclk_cycle - start < 1000)
+      @(posedge hclk);
+    check(u_switch.rises == rises, "fabric reset in WAIT_ACK_LOW: pwr_sw_req rose before the acknowledge fell");
+    wait_state(STATE_ON, 2000, "fabric reset in WAIT_ACK_LOW, power up");
+    wait_ready("fabric reset in WAIT_ACK_LOW, power up");
+    check(u_switch.rises == rises + 1,
+          $sformatf("fabric reset in WAIT_ACK_LOW: %0d requests, expected 1", u_switch.rises - rises));
+  endtask
+
+  task automatic fabric_reset_in_request();
+    int state;
+    longint start;
+    u_switch.responsive = 1'b0;
+    write_ok(ADDR_CTRL, 32'd1);
+    start = hclk_cycle;
+    while (!pwr_sw_req && hclk_cycle - start < 100)
+      @(posedge hclk);
+    read_state(state);
+    check(pwr_sw_req && state == STATE_REQUEST,
+          $sformatf("fabric reset in REQUEST: state %0d, pwr_sw_req %0d with the switch silent", state, pwr_sw_req));
+    @(posedge hclk);
+    #(4.4ns);
+    hresetn = 1'b0;
+    #(6ns);
+    check(!pwr_sw_req,
+          "fabric reset in REQUEST: pwr_sw_req still high 6 ns after hresetn fell with the acknowledge low");
+    repeat (4)
+      @(posedge hclk);
+    #(2ns);
+    hresetn = 1'b1;
+    repeat (4)
+      @(posedge hclk);
+    read_state(state);
+    check(state == STATE_OFF && !pwr_sw_req,
+          $sformatf("fabric reset in REQUEST: state %0d, pwr_sw_req %0d after the release", state, pwr_sw_req));
+    u_switch.responsive = 1'b1;
+    power_up("fabric reset in REQUEST, power up again");
+  endtask
+
+  // FIRST TRANSFER AFTER HRESETN
+  // The master sees hresetn high at the first edge after the release and starts its transfer
+  // right after that edge, so the slave takes the address phase at the second edge.
+  task automatic first_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input real release_ns, output logic [31:0] read_data, output bit error);
+    int waits;
+    string response;
+    fork
+      pulse_hresetn(4, release_ns);
+      begin
+        wait (!hresetn);
+        u_ahb.transfer_after_reset(write, address, data, 3'd2, read_data, error, waits);
+      end
+    join
+    response = error ? "ERROR" : "OKAY";
+    $display("note: first transfer to %03h, hresetn released %0.2f ns after an edge: %0d wait states, %s", address,
+             release_ns, waits, response);
+  endtask
+
+  // The first pulse comes with the core on, the later ones while the sequencer takes it down.
+  task automatic first_transfers();
+    real release_ns;
+    logic [31:0] data;
+    bit error;
+    longint start;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      release_ns = quarter == 0 ? 1.0 : 0.25 * real'(quarter) * hclk_period_ns;
+
+      // core register, refused
+      first_transfer(1'b1, ADDR_CORE_CTRL, 32'h0000_0301, release_ns, data, error);
+      check(error, $sformatf("core write as the first transfer after hresetn (released %0.2f ns %s) ended with OKAY",
+                             release_ns, "after an edge"));
+      expect_read(ADDR_ERROR, 32'h4, 32'h4,
+                  $sformatf("ERROR.BRIDGE after a core write as the first transfer (%0.2f ns)", release_ns));
+
+      // shell register write
+      first_transfer(1'b1, ADDR_PWR_TIMEOUT, 32'h0000_0100, release_ns, data, error);
+      check(!error, $sformatf("write as the first transfer after hresetn (%0.2f ns) ended with ERROR", release_ns));
+      expect_read(ADDR_PWR_TIMEOUT, 32'hFFFF, 32'h0100,
+                  $sformatf("write as the first transfer after hresetn (%0.2f ns)", release_ns));
+
+      // shell register read
+      first_transfer(1'b0, ADDR_ID, 32'h0, release_ns, data, error);
+      check(!error && data == ID_VALUE,
+            $sformatf("ID read as the first transfer after hresetn (%0.2f ns) gave %h, ERROR %0d", release_ns, data,
+                      error));
+    end
+
+    start = hclk_cycle;
+    while ((pwr_sw_req || pwr_sw_ack) && hclk_cycle - start < 1000)
+      @(posedge hclk);
+    wait_state(STATE_OFF, 100, "after the first transfers");
   endtask
 
   // 1687 RESET ALONE
@@ -1591,6 +1975,10 @@ module triglav_rbn_tb;
     int state;
     int first;
     int views_before;
+    int in_flight;
+    int views_drained;
+    longint start;
+    longint gap;
     power_up("modes");
     geometry = rbn_geometry::random_tables(1, stimulus);
     load_tables(geometry);
@@ -1634,10 +2022,41 @@ module triglav_rbn_tb;
       @(posedge hclk);
     read_state(state);
     check(state == STATE_ON, $sformatf("modes: power down did not wait for BUSY (state %0d)", state));
+    feed_core();
+    in_flight = core.views.size() - view_next;
+    views_drained = views_seen + in_flight;
+    check(in_flight >= 2, $sformatf("modes: %0d views in flight when ENABLE is cleared, expected 2 or more", in_flight));
     set_enable(1'b0);
-    wait_state(STATE_OFF, 60000, "modes power down");
     queue_readings(2);
+
+    // drain under the power down request
+    tail_views = views_drained;
+    start = hclk_cycle;
+    while (views_seen < views_drained && hclk_cycle - start < 60000) begin
+      read_state(state);
+      if (views_seen < views_drained)
+        check(state == STATE_ON, $sformatf("modes: sequencer in state %0d before the last view has left", state));
+    end
+    wait_state(STATE_OFF, 60000, "modes power down");
     drain(60000, "modes");
+    sink_manual = 1'b0;
+
+    // Both follow reg_busy, a register that falls at the edge where the port takes the view's
+    // last beat. The sequencer's synchronizer, ON to CLAMP, CLAMP and RELEASE take 2 + 1 + 4 + 4
+    // hclk edges to drop pwr_sw_req. The stream side's synchronizer and source register take 3
+    // core_clk edges, and the bypass beat waiting behind the view reaches the port register at the
+    // next, so the port takes it 5 cycles after the view's last beat.
+    check(views_seen >= views_drained, $sformatf("modes: %0d of %0d views left under the power down request",
+                                                 views_seen, views_drained));
+    check(tail_done, "modes: pwr_sw_req not seen to fall after the last view");
+    if (tail_done && switch_cycle.size() > 3) begin
+      gap = switch_cycle[3] - view_last_cycle[views_drained - 1];
+      $display("FIGURE power_down_hclk_cycles %0d", tail_hclk_edges);
+      $display("FIGURE bypass_return_cycles %0d", gap);
+      check(tail_hclk_edges == 11, $sformatf("modes: pwr_sw_req fell %0d hclk edges after the last view, expected 11",
+                                             tail_hclk_edges));
+      check(gap == 5, $sformatf("modes: first bypass beat %0d cycles after the last view, expected 5", gap));
+    end
 
     check_switch(0, 1'b1, issued[0], done[0], "enter");
     check_switch(1, 1'b0, issued[1], done[1], "leave");
