@@ -309,17 +309,19 @@ flat-crossings:
 	  > $(CROSSINGS_LOGS)/clean.log; status=$$?; \
 	grep -v '^LOCAL ' $(CROSSINGS_LOGS)/clean.log; exit $$status
 
-# Release 1.0 drives reg_busy from an OR gate, so both busy synchronizers of
-# the shell must fail on its final netlists, and nothing else.
+# The core's final netlist with reg_busy's register replaced by a buffer, as
+# if the port came from the OR of the busy terms, must fail on both busy
+# synchronizers of the shell, and on nothing else.
 flat-crossings-bad:
 	@mkdir -p $(CROSSINGS_LOGS)
-	python3 scripts/flat_crossings.py $(call results,rbn_core)/6_final.v \
-	  $(call results,triglav_rbn)/6_final.v > $(CROSSINGS_LOGS)/release_1_0.log; test $$? = 1
-	grep '^FAIL' $(CROSSINGS_LOGS)/release_1_0.log
-	test "$$(grep -c '^FAIL ' $(CROSSINGS_LOGS)/release_1_0.log)" = 3
-	test "$$(grep -c '^FAIL top u_seq/u_busy_sync/meta.* <- u_core/reg_busy | core port reg_busy <- ' $(CROSSINGS_LOGS)/release_1_0.log)" = 1
-	test "$$(grep -c '^FAIL top u_stream/u_busy_sync/meta.* <- u_core/reg_busy | core port reg_busy <- ' $(CROSSINGS_LOGS)/release_1_0.log)" = 1
-	grep -q '^FAIL flat crossings: 2 failed, [1-9][0-9]* passed, 2 apart, ' $(CROSSINGS_LOGS)/release_1_0.log
+	python3 tests/cases/busy_port_unregistered.py $(CROSSING_CORE_NETLIST) $(CROSSINGS_LOGS)/busy_unregistered.v
+	python3 scripts/flat_crossings.py $(CROSSINGS_LOGS)/busy_unregistered.v $(CROSSING_TOP_NETLIST) \
+	  > $(CROSSINGS_LOGS)/busy_unregistered.log; test $$? = 1
+	grep '^FAIL' $(CROSSINGS_LOGS)/busy_unregistered.log
+	test "$$(grep -c '^FAIL ' $(CROSSINGS_LOGS)/busy_unregistered.log)" = 3
+	test "$$(grep -c '^FAIL top u_seq/u_busy_sync/meta.* <- u_core/reg_busy | core port reg_busy <- ' $(CROSSINGS_LOGS)/busy_unregistered.log)" = 1
+	test "$$(grep -c '^FAIL top u_stream/u_busy_sync/meta.* <- u_core/reg_busy | core port reg_busy <- ' $(CROSSINGS_LOGS)/busy_unregistered.log)" = 1
+	grep -q '^FAIL flat crossings: 2 failed, [1-9][0-9]* passed, 2 apart, ' $(CROSSINGS_LOGS)/busy_unregistered.log
 
 # TOP DROP
 # Sign-off joins the partition's whole current to the middle of each of its
@@ -437,16 +439,12 @@ picture-gds:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PICTURE_GDS) 2400
 
 # SIGN-OFF
-# Both levels of release 1.0 from the committed files to GDS, the release
-# 1.1 ECO on them, then the sign-off command on the ECO's configurations and
-# our own checks on the ECO's final databases. It takes hours and runs
-# outside CI. The partition's run goes alongside the checks that read only
-# the layouts. The top's run must follow it, since the top's check of its
-# levels reads it, and the checks that read sign-off's parasitics and power
-# come last. The flat crossing check must fail on release 1.0's netlists.
-# The targets signoff-core-run and signoff-top-run sign off release 1.0.
-# The ECO and the top's build run side by side as two makes of one job each,
-# since the flow's stage targets rely on running in the order given.
+# Both levels from the committed files to GDS, then the sign-off command on
+# each level and our own checks on the final databases. It takes hours and
+# runs outside CI. The partition's run goes alongside the checks that read
+# only the layouts. The top's run must follow it, since the top's check of
+# its levels reads it, and the checks that read sign-off's parasitics and
+# power come last, with the flat crossing check's bad case.
 FINAL_CORE = $(call results,rbn_core)/6_final.odb
 FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
 SIGNOFF_JOBS ?= 7
@@ -464,12 +462,10 @@ TOP_SIGNOFF_JOBS ?= $(if $(filter PASS,$(shell python3 -c 'import json; \
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
-	{ $(MAKE) --no-print-directory -j 1 eco-views-core & \
-	  $(MAKE) --no-print-directory -j 1 signoff-top || status=1; wait $$! || status=1; }; \
-	$(MAKE) --no-print-directory eco-build || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-eco-core-run eco-layout-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-top-run || status=1; \
-	$(MAKE) --no-print-directory eco-timing-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-core-run layout-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-top-run || status=1; \
+	$(MAKE) --no-print-directory timing-checks || status=1; \
 	$(MAKE) --no-print-directory flat-crossings-bad || status=1; \
 	exit $$status
 
@@ -493,12 +489,15 @@ signoff-top-run:
 	signoff run signoff/triglav_rbn.toml -j $(TOP_SIGNOFF_JOBS)
 
 # Checks on the layouts alone, after the top is built
-layout-checks: signoff-top
+final_own = CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) \
+  TOP_CHAINS=$(call reports,triglav_rbn)/scan_chains.rpt
+
+layout-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory scan-flush CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) \
-	  TOP_CHAINS=$(call reports,triglav_rbn)/scan_chains.rpt || status=1; \
-	$(MAKE) --no-print-directory power-sim CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) || status=1; \
+	$(MAKE) --no-print-directory scan-flush $(final_own) || status=1; \
+	$(MAKE) --no-print-directory power-sim $(final_own) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory flat-crossings || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
 
@@ -516,31 +515,29 @@ own-checks:
 	exit $$status
 
 # HAND-OFF
-# Files of both levels for chip integration from the ECO's databases (release
-# 1.1), one folder per level, with a manifest of sizes and checksums. A
+# Files of both levels for chip integration from the final databases, one
+# folder per level, with a manifest of sizes and checksums. A
 # missing or empty item, or an SDC that does not read back cleanly, fails the
 # target.
 .PHONY: handoff handoff-bad
 HANDOFF_OUT ?= build/handoff
 HANDOFF_BAD = build/handoff-bad
 
-handoff: eco-views-top
-	$(MAKE) --no-print-directory ir-levels $(eco_own)
-	HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_VARIANT=eco IR_POWER=$(ECO_SIGNOFF_TOP)/power/instances.tsv \
-	  IR_CORE_REPORT=$(ECO_SIGNOFF_CORE)/report.json scripts/handoff.sh
+handoff: views-top
+	$(MAKE) --no-print-directory ir-levels
+	HANDOFF_OUT=$(HANDOFF_OUT) IR_POWER=$(IR_POWER) IR_CORE_REPORT=build/signoff/rbn_core/report.json \
+	  scripts/handoff.sh
 
 # Run after handoff. With rbn_core's abstract pointed at a missing file, the
 # set must fail on that item, and on no other item that passed in the clean
 # set.
-handoff-bad: eco-views-top
+handoff-bad:
 	@mkdir -p $(HANDOFF_BAD)
-	! HANDOFF_OUT=$(HANDOFF_BAD) HANDOFF_CORE_LEF=$(HANDOFF_BAD)/none/rbn_core.lef HANDOFF_VARIANT=eco \
-	  IR_POWER=$(ECO_SIGNOFF_TOP)/power/instances.tsv IR_CORE_REPORT=$(ECO_SIGNOFF_CORE)/report.json \
+	! HANDOFF_OUT=$(HANDOFF_BAD) HANDOFF_CORE_LEF=$(HANDOFF_BAD)/none/rbn_core.lef \
+	  IR_POWER=$(IR_POWER) IR_CORE_REPORT=build/signoff/rbn_core/report.json \
 	  scripts/handoff.sh > $(HANDOFF_BAD)/handoff.log 2>&1
 	awk -F'\t' 'FNR == NR { if (FNR > 2 && $$4 == "ok") clean[$$1] = 1; next } \
 	  FNR > 2 && ($$1 in clean) && $$4 != "ok" { print $$1, $$4 }' \
 	  $(HANDOFF_OUT)/manifest.tsv $(HANDOFF_BAD)/manifest.tsv > $(HANDOFF_BAD)/new_failures.txt
 	cat $(HANDOFF_BAD)/new_failures.txt
 	test "$$(cat $(HANDOFF_BAD)/new_failures.txt)" = "rbn_core/rbn_core.lef missing"
-
-include eco/eco.mk

@@ -261,7 +261,7 @@ Port                                                   Dir     Clock        Func
 ``scan_out[7:0]``                                      out                  chains 2 to 9 of the top
 ====================================================== ======= ============ ============================================================
 
-``reg_busy`` is ``CORE_STATUS.BUSY`` delayed by one ``core_clk`` cycle in a register that the core's ``core_clk`` reset clears (release 1.1). The shell samples it on ``hclk`` for power down and on ``core_clk`` for the return to bypass, so it must never pulse low while the core is busy, as the OR of its terms can while they hand over. Power down and the return to bypass therefore come one ``core_clk`` cycle (11.1 ns) later than ``BUSY`` falls. In release 1.0 the port was the OR itself, one cycle earlier. ``reg_busy`` falls one ``core_clk`` edge after ``rbn_core``'s ``m_axis`` takes the last beat of the last view, which with ``m_axis_tready`` at 1 is the edge at which the top's ``m_axis`` takes it. From there:
+``reg_busy`` is ``CORE_STATUS.BUSY`` delayed by one ``core_clk`` cycle in a register that the core's ``core_clk`` reset clears. The shell samples it on ``hclk`` for power down and on ``core_clk`` for the return to bypass, so it must never pulse low while the core is busy, as the OR of its terms can while they hand over. Power down and the return to bypass therefore come one ``core_clk`` cycle (11.1 ns) later than ``BUSY`` falls. ``reg_busy`` falls one ``core_clk`` edge after ``rbn_core``'s ``m_axis`` takes the last beat of the last view, which with ``m_axis_tready`` at 1 is the edge at which the top's ``m_axis`` takes it. From there:
 
 - a reading that waits in the bypass path leaves with its first beat 5 ``core_clk`` cycles after that last beat (2 for the shell's synchronizer, 1 for the source select, 2 for the output registers);
 - with ``CTRL.PWR_ON`` already cleared and the shell SIB closed, ``pwr_sw_req`` falls at the 11th ``hclk`` edge after that ``core_clk`` edge (2 for the synchronizer, 1 from ``ON`` to ``CLAMP``, 4 in ``CLAMP`` and 4 in ``RELEASE``).

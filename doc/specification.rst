@@ -198,7 +198,7 @@ The three clocks are mutually asynchronous. Each domain has its own reset, asser
 The crossings are:
 
 - the register bridge (request, address and data into ``core_clk``; acknowledge, read data and ready into ``hclk``), with the address and data qualified by the synchronized request and the read data by the synchronized acknowledge;
-- ``reg_busy`` into ``hclk``, from a ``core_clk`` register, so that no handover of its terms reaches the synchronizer as a low pulse (release 1.1);
+- ``reg_busy`` into ``hclk``, from a ``core_clk`` register, so that no handover of its terms reaches the synchronizer as a low pulse;
 - the sequencer's clamp request and clock enable into ``core_clk``;
 - the BIST start bits into ``core_clk`` and the BIST status into ``tck``, the failing address qualified by the done bit;
 - ``pwr_sw_ack`` into ``hclk``;

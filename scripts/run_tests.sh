@@ -29,12 +29,6 @@ step bench_top signoff run signoff/triglav_rbn.toml --only lock,design,bench -j 
 step bench_core signoff run signoff/rbn_core.toml --only lock,design,bench -j 6 --out build/test/bench_core
 step bench_bad_input make bench-bad
 
-# RELEASE 1.1 ECO
-# The patched copy of the RTL and testbench, under its own configurations.
-step eco_source make eco-src
-step bench_top_eco signoff run signoff/triglav_rbn_eco.toml --only lock,design,bench -j 6 --out build/test/bench_top_eco
-step bench_core_eco signoff run signoff/rbn_core_eco.toml --only lock,design,bench -j 6 --out build/test/bench_core_eco
-
 # The coverage and mutant checks run beside the flow, six threads against its eight.
 (
   step coverage_top signoff run signoff/triglav_rbn.toml --only lock,design,coverage -j 6 --out build/test/coverage_top

@@ -47,6 +47,22 @@ from = ["scan_in"]
 to = ["u_core.scan_in"]
 reason = "scan data of chains 2 to 9, which inside rbn_core reach only scan data pins; they carry nothing while scan_en is low and are timed in scan_shift"
 
+# hresetn itself releases the AHB-Lite slave's address phase registers, an
+# edge before u_hclk_reset_sync releases the rest, so that a transfer in the
+# first cycle after the reset is taken. The bus is idle around the release.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.phase*", "u_ahb.word*", "u_ahb.write", "u_ahb.refused"]
+reason = "AHB-Lite holds HTRANS at IDLE while the master leaves the reset, so each of these registers loads its reset value at the edges around the release and none changes state; the data phase waits for hresetn_synced"
+
+# The acknowledge clears the switch request only while hresetn is low.
+[[crossing]]
+scheme = "other"
+from = ["pwr_sw_ack"]
+to = ["u_seq.switch_request"]
+reason = "with hresetn low and the acknowledge low the domain is off and the request clears at once; the clear is released either by hresetn_synced on hclk or by the acknowledge rising while the request is already 0 and loads 0, so the register never changes state on that release"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "ijtag_rst_n", "u_seq.core_reset", "u_stream.stream_enable"]
