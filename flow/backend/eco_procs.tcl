@@ -94,10 +94,14 @@ proc eco_repair_limits {read_check read_timing buffer_cell} {
         puts "$driver: $master to $stronger"
         replace_cell $inst $stronger
       } else {
+        # insert_buffer stops with EST-0104 on extracted parasitics, so it
+        # runs on estimates, and the check's extraction is read over them.
         puts "$driver: $master has no stronger cell, buffered"
+        estimate_parasitics -placement
         insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] \
           -location [eco_location [sta::sta_to_db_inst $inst]] \
           -buffer_name limit_buffer_$index -net_name limit_net_$index
+        eval $read_check
         dict set buffered $driver $net
         incr index
       }
