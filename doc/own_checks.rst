@@ -68,6 +68,7 @@ The run goes through these steps and stops at the end of the first that fails:
 #. Power up by ``CTRL.PWR_ON``, until the sequencer is ``ON`` with ``READY``.
 #. Tables for ``SPAN`` 2 whose values reach both channel clamps and the view clamp, ``ENABLE``, and eight readings. The first view's 1,536 beats must carry ``tuser`` 0 and ``tlast`` on the last beat only.
 #. ``ENABLE`` cleared, ``BUSY`` seen at 0, ``PWR_ON`` cleared, until the sequencer is ``OFF``. The core's outputs are forced to X again, and two more readings must pass the bypass unchanged.
+#. Power up again, then ``hresetn`` for four ``hclk`` cycles with the domain on. The supply goes with the fall of ``pwr_sw_req``, so the clamps must be set by then. The sequencer must reach ``OFF`` with a third cut of the supply, and two more readings must pass the bypass unchanged.
 
 Icarus cannot compile the reference model's package (it has queues of classes inside classes), so the view is compared in Verilator. The simulation writes the tables, the eight readings and the view as hex files, and ``tests/netlist/power_sim_view.sv`` feeds them to ``rbn_core_model`` and compares the view beat by beat. A run that stops before the first view writes no view, and the script then fails without comparing.
 
@@ -124,9 +125,9 @@ The full run takes four to four and a half minutes, over the two minutes that we
 
 What it leaves out:
 
-- The core's flops and SRAMs are not scrambled at power down. Only the first power up starts from unknown (X from time 0), and the second off period is not followed by a power up.
+- The core's flops and SRAMs are not scrambled at power down. Only the first power up starts from unknown (X from time 0), and the later ones start from the state that the core had.
 - Only the outputs of the switched domain are modelled. Its inputs, leakage and any level shifting are not.
-- A power loss (``pwr_sw_ack`` falling while ``ON``), ``hresetn`` or ``core_rst_n`` during the run, and any 1687 access. The 1687 inputs stay idle. These cases are run by the top-level testbench on RTL.
+- A power loss (``pwr_sw_ack`` falling while ``ON``), ``core_rst_n`` during the run, and any 1687 access. The 1687 inputs stay idle. These cases are run by the top-level testbench on RTL.
 - One table set and one view, at ``SPAN`` 2 and with one lane.
 - The gates are found by name. A flow step that renames a clamp gate or builds it from other cells makes the script fail until the rule above is changed.
 - The clamp net is read as one net, not at each load. A load moved from the clamp net onto the core's own net is left to the ``clamps`` rule of the layout checks.

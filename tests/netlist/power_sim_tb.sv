@@ -500,6 +500,28 @@ module power_sim_tb;
     step_done();
     bypass_traffic("bypass with VDD_SW switched off", 2000);
 
+    // hresetn with the domain on
+    // The supply goes once pwr_sw_req falls, so the clamps must be set by then.
+    write_register(ADDR_CTRL, 32'd1);
+    wait_state(STATE_ON, 1'b1, "power up again");
+    step_done();
+    @(posedge hclk);
+    #3;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #2;
+    hresetn = 1'b1;
+    cycles = 0;
+    while (supply_cuts < 3 && cycles < 200) begin
+      @(posedge hclk);
+      cycles++;
+    end
+    wait_state(STATE_OFF, 1'b0, "power down by hresetn");
+    if (supply_cuts != 3)
+      fail($sformatf("supply cut %0d times, expected 3", supply_cuts));
+    step_done();
+    bypass_traffic("bypass after hresetn", 3000);
+
     read_register(ADDR_ERROR, value);
     if (value[3:0] != 4'd0)
       fail($sformatf("ERROR register %h", value));
