@@ -449,6 +449,10 @@ FINAL_CORE = $(call results,rbn_core)/6_final.odb
 FINAL_TOP = $(call results,triglav_rbn)/6_final.odb
 SIGNOFF_JOBS ?= 7
 
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, as a
+# release run does after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 # The top's decks run the kit's extra rules flat over the whole die, the
 # partition's cells included, unless the partition's run passed DRC and LVS
 # on the same GDS. One such process took up to 20 GB on this machine (47 GB),
@@ -483,10 +487,10 @@ signoff-run: signoff-core-run
 	$(MAKE) --no-print-directory signoff-top-run
 
 signoff-core-run:
-	signoff run signoff/rbn_core.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rbn_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-run:
-	signoff run signoff/triglav_rbn.toml -j $(TOP_SIGNOFF_JOBS)
+	signoff run signoff/triglav_rbn.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Checks on the layouts alone, after the top is built
 final_own = CORE_NETLIST=$(FINAL_CORE) TOP_NETLIST=$(FINAL_TOP) \
