@@ -3,8 +3,6 @@ Integration
 
 ``triglav_rbn`` goes into the acquisition processor as a hard block: a 4:1 strip with the always-on shell at its west end and the switched partition ``rbn_core`` (instance ``u_core``) filling the rest. The chip places it between the detector front end and the link framer, lands its TopMetal2 supplies on the block's fourteen taps, times it from the hand-off views and constraints, and reaches its memory test through the 1687 segment. The ports and registers are specified in the Interface note, and these notes give only what the chip has to provide.
 
-Release 1.1 changes ``rbn_core`` alone: one register now drives its output ``reg_busy``, so power down and the return to bypass come one ``core_clk`` cycle later (Interface, section rbn_core ports). The top's database is release 1.0's. Its GDS, abstract and timing views are written again with the ECO's partition, and the block's ports, pins and outline are unchanged.
-
 Placement
 ---------
 
@@ -148,7 +146,7 @@ Release 1.0's partition had ``core_clk`` 7 ps later at slow (3.998 / 4.796 / 5.6
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock (``rtl/rbn_reset_sync.sv``). In test mode the synchronizers are bypassed and each reset port reaches its flops directly. What each reset does at the ports is given in Interface, section Clocks and resets. For the chip:
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock (``rtl/rbn_reset_sync.sv``). The AHB-Lite slave's address phase registers are the exception. They leave reset with ``hresetn`` itself, so that a transfer in the first cycle after the reset is taken, and rely on the bus being idle while ``hresetn`` rises, as AHB-Lite asks of a master in reset. In test mode the synchronizers are bypassed and each reset port reaches its flops directly. What each reset does at the ports is given in Interface, section Clocks and resets. For the chip:
 
 ================ ========== ====================================================================================
 Reset            Clock      Alone
