@@ -48,14 +48,24 @@ read_extracted
 # here, or buffered where the kit has no stronger cell.
 eco_repair_limits $read_margin read_extracted sg13g2_buf_4
 
+# The resizer stops with EST-0104 on parasitics read over cells that were
+# replaced since the estimate, so each repair starts from a fresh estimate
+# with the extraction read over it.
+proc fresh_parasitics {} {
+  estimate_parasitics -placement
+  read_extracted
+}
+
 # Setup is repaired by sizing alone, since the resizer's buffering builds
 # trees from global routes and stops on some routed nets (RSZ-0074, a driver
 # and a load in one global cell).
+fresh_parasitics
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 
 # Hold repair legalizes the whole block after inserting its buffers, and the
 # cells that it moved took a thousand nets into the reroute. Every placed cell
 # is locked while it runs.
+fresh_parasitics
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
