@@ -14,7 +14,7 @@ CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
 include flow/stage.mk
 
-.PHONY: core top cts-core grt-core route-core eco-core sinks-core gds-core views-core-final picture-core \
+.PHONY: core top cts-core grt-core route-core eco-core sinks-core eco-last-core gds-core views-core-final picture-core \
   cts-top grt-top route-top eco-top gds-top picture-top
 
 core: views-core-final picture-core
@@ -73,8 +73,23 @@ clock_sinks = run RUN_SCRIPT=$(CURDIR)/flow/backend/clock_sinks.tcl RUN_LOG_NAME
 sinks-core: eco-core $(TYP_BANK_LIB)
 	$(call stage,rbn_core,sinks,eco,$(CORE) $(call clock_sinks,rbn_core),flow/backend/clock_sinks.tcl flow/backend/eco_procs.tcl)
 
-gds-core: sinks-core
-	$(call stage,rbn_core,gds,sinks,\
+# The lane's tap chain crosses every bank slice, and the second round's
+# reroute of a few nets on it can leave a miss of some tenths of a
+# nanosecond. A third round starts from the clock sink step's result,
+# extracted again, and ends with nothing to do when nothing misses.
+eco_last = $(eco_extract) RUN_LOG_NAME_STEM=5_7_extract ECO_ODB=5_route.odb \
+    ECO_SPEF=$(call eco_spef,$(1),5_6_sinks) && \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=5_7_eco \
+    ECO_INPUT=5_route.odb ECO_SPEF=$(call eco_spef,$(1),5_6_sinks) && \
+  $(call orfs,$(1)) $(eco_extract) RUN_LOG_NAME_STEM=5_7_check ECO_ODB=5_route.odb \
+    ECO_SPEF=$(call eco_spef,$(1),5_7_route)
+
+eco-last-core: sinks-core
+	$(call stage,rbn_core,eco_last,sinks,$(CORE) $(call eco_last,rbn_core),\
+	  flow/backend/eco.tcl flow/backend/eco_extract.tcl flow/backend/eco_procs.tcl)
+
+gds-core: eco-last-core
+	$(call stage,rbn_core,gds,eco_last,\
 	  $(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 picture-core: gds-core
