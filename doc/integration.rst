@@ -222,19 +222,19 @@ Each of the ten chains stays within one power domain. Chains 0 and 1 are the she
 ======= ========= =========== ======= =================================== ===============
 Chain   Domain    Level       Flops   Clocks, from ``scan_in``            Lockup latches
 ======= ========= =========== ======= =================================== ===============
-0       VDD       shell       291     core_clk 233, hclk 58               1
-1       VDD       shell       300     core_clk 194, hclk 97, tck 9        2
+0       VDD       shell       292     core_clk 239, hclk 53               1
+1       VDD       shell       298     core_clk 188, hclk 101, tck 9       2
 2       VDD_SW    rbn_core    954     core_clk                            0
-3       VDD_SW    rbn_core    963     core_clk 929, tck 34                1
-4       VDD_SW    rbn_core    977     core_clk 849, tck 128               1
+3       VDD_SW    rbn_core    962     core_clk 912, tck 50                1
+4       VDD_SW    rbn_core    977     core_clk 865, tck 112               1
 5       VDD_SW    rbn_core    954     core_clk                            0
 6       VDD_SW    rbn_core    954     core_clk                            0
-7       VDD_SW    rbn_core    973     core_clk 881, tck 92                1
-8       VDD_SW    rbn_core    967     core_clk 895, tck 72                1
-9       VDD_SW    rbn_core    954     core_clk                            0
+7       VDD_SW    rbn_core    974     core_clk 880, tck 94                1
+8       VDD_SW    rbn_core    966     core_clk 896, tck 70                1
+9       VDD_SW    rbn_core    955     core_clk                            0
 ======= ========= =========== ======= =================================== ===============
 
-That is 8,287 flops, and one load of the longest chain takes 977 shifts or 48.9 us at 20 MHz. Chain 3 holds the register that release 1.1 added ahead of ``reg_busy`` (962 flops in release 1.0). ``make scan-flush`` on the final netlists of both levels passed every chain at these lengths, with ``pwr_sw_req`` at 1 and both core resets released through all 1,041 shifts (``build/simchecks/scan_flush_top/scan_flush.log``).
+That is 8,286 flops, and one load of the longest chain takes 977 shifts or 48.9 us at 20 MHz. ``make scan-flush`` on the final netlists of both levels passed every chain at these lengths, with ``pwr_sw_req`` at 1 and both core resets released through all 1,041 shifts (``build/simchecks/scan_flush_top/scan_flush.log``).
 
 The conditions for a scan test are:
 
