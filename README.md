@@ -43,7 +43,7 @@ The clock figures are arrivals from the block's ports without OCV derates, on bo
 
 ## Status
 
-Release 1.2 is commit `RELEASE_COMMIT`. It mends three faults of release 1.1 (commit `80392e2`, `runs/release_1_1.rst`): `hresetn` dropped `pwr_sw_req` ahead of the clamps, a core reset while `START` was 1 started a march that `START` did not ask for, and an AHB-Lite transfer in the first cycle after `hresetn` was answered OKAY and lost. Release 1.1's ECO register on `reg_busy` is in the RTL now, and both levels are a new run of the flow. The bench holds a test of each fault, which fails on release 1.1's RTL and passes on release 1.2's RTL and final netlists, and the power simulation has a step with `hresetn` while the domain is on, which release 1.1's shell fails (`runs/release_1_2.rst`).
+Release 1.2 is commit `3565c91`, the last change to the RTL, constraints and flow. Later commits change records, documents and the reasons of the pending list only. It mends three faults of release 1.1 (commit `80392e2`, `runs/release_1_1.rst`): `hresetn` dropped `pwr_sw_req` ahead of the clamps, a core reset while `START` was 1 started a march that `START` did not ask for, and an AHB-Lite transfer in the first cycle after `hresetn` was answered OKAY and lost. Release 1.1's ECO register on `reg_busy` is in the RTL now, and both levels are a new run of the flow. The bench holds a test of each fault, which fails on release 1.1's RTL and passes on release 1.2's RTL and final netlists, and the power simulation has a step with `hresetn` while the domain is on, which release 1.1's shell fails (`runs/release_1_2.rst`).
 
 The release run is the development build, not a clean clone: `make signoff-core`, then the partition's sign-off beside the top's build, the own checks, the top's sign-off, flat timing, the top's drop and the flat crossing check's bad case, in the order of `make signoff` but for the partition's run, which started beside the top's build, and `make handoff`. Both sign-off runs wrote their figures with `--record`. A clean clone of the release with `make signoff NUM_CORES=8` was not run.
 
