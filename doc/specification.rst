@@ -104,7 +104,7 @@ A read and a write of one word never meet: the writer never writes a slot that a
 Banks and tap buses
 ~~~~~~~~~~~~~~~~~~~
 
-A bank's command and write data are registered at the bank. The SRAM reads in one cycle, and its output is registered right at its ``A_DOUT`` pins with no logic between, because the slow-corner clock-to-output of the macro is 9.0 ns of the 11.1 ns period. The macro also needs about 1.1 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner. Each bank's interface registers (command, write data, BIST and read data) are therefore clocked from a late branch of the tree, about 0.8 ns after the macro's clock pin at the slow corner, which meets that hold without delay cells and gives the read path the same time.
+A bank's command and write data are registered at the bank. The SRAM reads in one cycle, and its output is registered right at its ``A_DOUT`` pins with no logic between, because the slow-corner clock-to-output of the macro is 9.0 ns of the 11.1 ns period. The macro also needs about 1.1 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner. Each bank's interface registers (command, write data, BIST and read data) are therefore clocked from a late branch of the tree, planned at about 0.8 ns after the macro's clock pin at the slow corner, so as to meet that hold without delay cells and give the read path the same time. Section Clock trees gives each bank's branch as built.
 
 Each lane has four 16-bit tap buses. The 16-bit sample of a tap is selected at its bank, so the strip carries 8 x 16 wires of read data rather than 12 x 64. The buses are AND-OR chains along the channel into a register in the hub. The read latency from grant to lane is fixed and equal for every bank.
 
@@ -207,45 +207,63 @@ The crossings are:
 Clock trees
 ~~~~~~~~~~~
 
-Each clock enters at its port on the west edge. ``hclk`` stays in the shell. ``core_clk`` passes the shell's clock gate into the partition, whose own tree gives each bank's interface registers the late branch of Banks and tap buses, and ``tck`` reaches the shell SIB and the core's segment. The partition comes to the top's tree builder as a macro sink, whose views give the arrival of its earliest and latest sink (``min_clock_tree_path`` and ``max_clock_tree_path``). The builder balances the shell's registers to the latest one, a bank's late branch. In the first builds that put the shell's ``core_clk`` registers 0.81 ns and its ``tck`` registers 0.85 ns behind the partition's mean arrival at slow (0.46 and 0.33 ns at fast). Both levels count their port budgets from the mean arrival of their own registers, so the budgets of a path across the boundary add up only when the two means agree.
+Each clock enters at its port on the west edge. ``hclk`` stays in the shell. ``core_clk`` passes the shell's clock gate into the partition, whose own tree gives each bank's interface registers the late branch of Banks and tap buses, and ``tck`` reaches the shell SIB and the core's segment. The partition comes to the top's tree builder as a macro sink, whose views give the arrival of its earliest and latest sink (``min_clock_tree_path`` and ``max_clock_tree_path``). The builder balances the shell's registers to the latest one, a bank's late branch, which leaves them behind the partition's mean arrival. Both levels count their port budgets from the mean arrival of their own registers, so the budgets of a path across the boundary add up only when the two means agree. The top's clock tree step brings them together (``flow/backend/partition_latency.tcl``):
 
-Two changes in the top's clock tree step close the gap:
+- The shell's clock gate (``sg13g2_slgcp_1``, the kit's only size) would drive the partition's clock pin, 0.15 pF, at a slew of 1.09 ns at slow, while the partition's views are written with an ideal edge at that pin. A ``sg13g2_buf_16`` beside the gate drives the pin.
+- The partition's views stage writes its mean arrival at each corner beside the views. Once the top's tree is built, delay buffers come off the shell's branch until the shell's mean arrival at slow is within 0.05 ns of the partition's.
 
-- The shell's clock gate (``sg13g2_slgcp_1``, the kit's only size) drove the partition's clock pin, 0.15 pF, at a slew of 1.09 ns at slow. The partition's views are written with an ideal edge at that pin, so its tree ran about 0.23 ns later in the block than in its views. A ``sg13g2_buf_16`` beside the gate now drives the pin.
-- The partition's views stage writes its mean arrival at each corner beside the views. Once the top's tree is built, delay buffers come off the shell's branch until the shell's mean arrival at slow is within 0.05 ns of the partition's. That took 15 of the 53 delay buffers off ``core_clk`` and 9 of the 38 off ``tck``.
+For the gap that flat timing can still show, the flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.2 ns (``constraints/triglav_rbn.sdc``). In ``func_on`` the top's own sign-off, which times the partition by its views, has 1.802 ns of setup margin at slow and 0.139 ns of hold margin at fast. Timed flat, the block has 0.062 ns of setup margin at slow and 0.029 ns of hold margin at fast, the same as the partition's own sign-off (``runs/release_1_2.rst``).
 
-The gap had also made the flow repair hold at the stream, 1687 and scan inputs against a minimum delay of -0.5 ns, for flat timing, and those repairs put six hold cells on the top's worst setup path. The flow now repairs against -0.2 ns. The top's setup margin at slow rose from 0.136 to 1.569 ns and its hold margin at fast from 0.034 to 0.126 ns (``runs/clock_balance.rst``).
-
-The arrivals below are from the block's clock port to each sink, without OCV derates, on the final netlists and sign-off's extraction of both levels, timed flat (``make flat-timing`` on the build of ``runs/clock_balance.rst``). The partition's figures in parentheses count from the first cell on its own clock pin, as its views do. All figures are in ns.
+The arrivals below are from the block's clock port to each sink, without OCV derates, on the final netlists and sign-off's extraction of both levels, timed flat (``make flat-timing`` on the release 1.2 build, ``runs/release_1_2.rst``). The partition's figures in parentheses count from the first cell on its own clock pin, as its views do. All figures are in ns.
 
 ======== ============ ===== ======================= ========= ======================= =========
 Clock    Sinks        Count Slow min / mean / max   Slow skew Fast min / mean / max   Fast skew
 ======== ============ ===== ======================= ========= ======================= =========
-core_clk shell        429   4.815 / 4.849 / 4.888   0.073     2.146 / 2.165 / 2.190   0.045
-core_clk partition    7,409 3.998 / 4.793 / 5.637   1.639     1.851 / 2.180 / 2.511   0.661
-         from its pin       (3.241 / 4.036 / 4.880)           (1.512 / 1.841 / 2.172)
-core_clk both levels  7,838 3.998 / 4.796 / 5.637   1.639     1.851 / 2.179 / 2.511   0.661
-hclk     shell        156   0.497 / 0.505 / 0.511   0.014     0.206 / 0.214 / 0.219   0.013
-tck      shell        9     3.226 / 3.227 / 3.228   0.002     1.436 / 1.437 / 1.437   0.001
-tck      partition    326   3.143 / 3.237 / 3.956   0.813     1.424 / 1.498 / 1.861   0.437
-         from its pin       (2.734 / 2.828 / 3.547)           (1.242 / 1.316 / 1.679)
-tck      both levels  335   3.143 / 3.237 / 3.956   0.813     1.424 / 1.496 / 1.861   0.437
+core_clk shell        429   4.590 / 4.738 / 4.778   0.188     2.056 / 2.116 / 2.146   0.089
+core_clk partition    7,410 4.048 / 4.747 / 5.467   1.419     1.872 / 2.166 / 2.442   0.570
+         from its pin       (3.285 / 3.984 / 4.704)           (1.526 / 1.819 / 2.096)
+core_clk both levels  7,839 4.048 / 4.746 / 5.467   1.419     1.872 / 2.163 / 2.442   0.570
+hclk     shell        155   0.494 / 0.501 / 0.508   0.014     0.204 / 0.212 / 0.218   0.014
+tck      shell        9     2.940 / 2.941 / 2.943   0.003     1.305 / 1.306 / 1.307   0.002
+tck      partition    326   2.708 / 2.871 / 2.937   0.229     1.269 / 1.342 / 1.374   0.106
+         from its pin       (2.277 / 2.440 / 2.505)           (1.073 / 1.146 / 1.179)
+tck      both levels  335   2.708 / 2.873 / 2.943   0.235     1.269 / 1.341 / 1.374   0.106
 ======== ============ ===== ======================= ========= ======================= =========
 
-The partition's ``core_clk`` sinks include the banks' clock pins, which are the earliest, and the late branches, which are the latest, so its spread is by design. Without the banks and their branches its mean is 4.607 ns at slow. The shell's mean now stands 0.056 ns behind the partition's at slow and 0.015 ns ahead at fast on ``core_clk``, and 0.010 and 0.061 ns ahead on ``tck``. The partition's mean from its own pin (4.036 ns) equals the 4.034 ns that its views stage wrote, so the views and the block now agree.
+The partition's ``core_clk`` sinks include the banks' clock pins, which are the earliest, and the late branches, which are the latest, so its spread is by design. Without the banks and their branches its mean is 4.583 ns at slow. On ``core_clk`` the shell's mean stands 0.009 ns ahead of the partition's at slow and 0.050 ns ahead at fast. On ``tck`` it stands 0.070 ns behind at slow and 0.036 ns ahead at fast. The partition's means from its own pin at slow (3.984 ns on ``core_clk`` and 2.440 ns on ``tck``) lie within 0.013 ns of the 3.987 and 2.453 ns that its views stage wrote (``rbn_core_slow_latency.txt``), so the views and the block agree.
 
 Skew among the port registers of each interface:
 
 =========== =========== ======= =========== ===========
 Interface   Clock       Count   Slow (ns)   Fast (ns)
 =========== =========== ======= =========== ===========
-s_axis      core_clk    165     0.045       0.024
-m_axis      core_clk    165     0.049       0.035
-ahb         hclk        110     0.014       0.013
-ijtag       tck         230     0.294       0.148
+s_axis      core_clk    165     0.056       0.044
+m_axis      core_clk    165     0.053       0.038
+ahb         hclk        110     0.014       0.014
+ijtag       tck         230     0.235       0.106
 =========== =========== ======= =========== ===========
 
-The 1687 registers lie in both levels, and their skew is the partition's own. Each bank's late branch clocks its interface registers 0.51 to 1.34 ns after the bank's ``A_CLK`` at slow (0.24 to 0.55 ns at fast). Eleven banks lie between 0.51 and 0.97 ns, around the planned 0.8 ns. Bank 4 is at 1.31 to 1.34 ns, since the branch's delay cells were sized on the placed estimate. Its read and tap paths meet setup, and its interface registers hold the macro's inputs longer.
+The 1687 registers lie in both levels, and their skew is nearly all the partition's own (0.229 ns at slow). Each bank's late branch clocks its interface registers 0.228 to 1.060 ns after the bank's ``A_CLK`` at slow (0.123 to 0.432 ns at fast):
+
+====== ================== ==================== ====================
+Bank   ``A_CLK`` at slow  Registers after it   Registers after it
+                          at slow              at fast
+====== ================== ==================== ====================
+0      4.274              0.784 to 0.846       0.328 to 0.362
+1      4.276              0.764 to 0.814       0.319 to 0.361
+2      4.049              0.813 to 0.844       0.338 to 0.367
+3      4.115              0.520 to 0.558       0.234 to 0.263
+4      4.506              0.228 to 0.275       0.123 to 0.171
+5      4.565              0.707 to 0.748       0.298 to 0.332
+6      4.687              0.751 to 0.780       0.312 to 0.333
+7      4.375              0.917 to 0.938       0.385 to 0.398
+8      4.261              1.017 to 1.060       0.405 to 0.432
+9      4.313              0.727 to 0.759       0.318 to 0.346
+10     4.138              0.692 to 0.746       0.275 to 0.310
+11     4.195              0.607 to 0.675       0.240 to 0.276
+====== ================== ==================== ====================
+
+Ten banks lie between 0.520 and 0.938 ns at slow, around the planned 0.8 ns. Bank 8 is later, at 1.017 to 1.060 ns, and bank 4 earlier, at 0.228 to 0.275 ns. The partition's sign-off meets setup and hold at every corner on every bank, these two included.
 
 Modes
 -----
