@@ -223,7 +223,7 @@ Crossings across the levels
     make flat-crossings [FLAT_CORE_NETLIST=... FLAT_TOP_NETLIST=...]
     make flat-crossings-bad
 
-Sign-off searches crossings one level at a time. The partition sees an output port where the shell's synchronizer sits, and the top sees one pin of a black box where the partition's logic is, so a synchronizer that takes a gate of the other level passes at both levels. Release 1.0 has one: ``reg_busy`` leaves ``rbn_core`` from the OR of 21 ``core_clk`` registers, which can pulse low while ``in_flight`` steps from 2 to 1, and enters ``u_seq/u_busy_sync`` on ``hclk`` (review finding E1). ``scripts/flat_crossings.py`` reads the final netlists of both levels, links the core's under ``u_core`` and checks every synchronizer first stage whose source is in the other level.
+Sign-off searches crossings one level at a time. The partition sees an output port where the shell's synchronizer sits, and the top sees one pin of a black box where the partition's logic is, so a synchronizer that takes a gate of the other level passes at both levels. ``reg_busy`` was one in release 1.0, where it left ``rbn_core`` from the OR of 21 ``core_clk`` registers, which can pulse low while ``in_flight`` steps from 2 to 1, and entered ``u_seq/u_busy_sync`` on ``hclk`` (review finding E1). ``scripts/flat_crossings.py`` reads the final netlists of both levels, links the core's under ``u_core`` and checks every synchronizer first stage whose source is in the other level.
 
 A first stage is the ``meta`` flop of an instance of ``rbn_sync`` or ``rbn_reset_sync``. The instance names and their module come from ``rtl/*.sv``, and a name that no netlist holds fails the check, so a renamed synchronizer is never skipped. Cells are identified by the kit's typical Liberty, the standard cells and the SRAM macros. A cell with a flip-flop group is a register, with a latch group a latch, with a memory group a macro, and a one-input cell whose function is its input or the inverse of it is a buffer or an inverter. The delay cells are buffers by this rule. The functional data pin of a scan flop is the ``next_state`` of its ``test_cell``, so the scan input is never traced. A cell in no Liberty, a netlist line that can't be read or a missing file stops the check with exit 1.
 
@@ -245,11 +245,9 @@ Line      Meaning
 
 A reset synchronizer is judged by the fan-in of its reset pin, and fails when that reaches the other level and it is not one of the two above. The last line gives the counts and reads ``PASS flat crossings`` or ``FAIL flat crossings``. The script exits with 1 on any ``FAIL`` and when no first stage passes, since a check that finds no crossing has not looked.
 
-``make flat-crossings-bad`` runs the check on release 1.0's final netlists from the flow (``6_final.v`` of both levels) and passes only when it fails on the two busy synchronizers, each traced to ``u_core/reg_busy``, and on nothing else.
+``make flat-crossings-bad`` gives the check the core's final netlist with ``reg_busy``'s register replaced by a buffer from its D to its Q (``tests/cases/busy_port_unregistered.py``, which walks back from the port through its buffers to the register), as if the port came from the OR again. It passes only when the check fails on the two busy synchronizers, each traced to ``u_core/reg_busy``, and on nothing else. On the release 1.2 build the check gave ``FAIL flat crossings: 2 failed, 3 passed, 2 apart, 69 within one level`` on that case and passed the final netlists with 5 passed, 2 apart and 69 within one level (``runs/release_1_2.rst``).
 
-``tests/cases/busy_port_register.py`` writes release 1.1's form of the core's netlist for a run by hand. It walks back from the port ``reg_busy`` through its buffers, adds a ``sg13g2_sdfrbpq_1`` with D on the OR's output net and Q on the first buffer's input, and takes the clock, reset and scan enable of ``u_regs/reg_ready``. The chain is not restitched, since the check reads no scan pin.
-
-Results on release 1.0's netlists. Each run takes 8 to 12 s, most of it reading the Liberty.
+Results on release 1.0's netlists, where ``tests/cases/busy_port_register.py`` wrote the registered form by hand. Each run takes 8 to 12 s, most of it reading the Liberty.
 
 ================================================== ==================================================================
 Netlists                                           Result
@@ -270,15 +268,6 @@ What it leaves out:
 - The function of the logic that it does not pass. A gate with one register behind it (a NAND with both inputs on one net, say) fails and must be looked at.
 - The clamp's enable, which the layout check's ``clamps`` item traces. A clamp whose pins the flow swapped fails here, as its data would enter at B.
 - Crossings within one level, which sign-off checks.
-
-Frozen top
-----------
-
-Release 1.1 leaves the top's database as release 1.0 has it. Sign-off's frozen check of ``triglav_rbn-eco`` stops on it with ``frozen.start is the final layout itself``, because it will not compare a database with a copy equal to it, and the goals ``cells_added`` and ``cells_moved`` then have no figure. ``make eco-top-frozen`` stands in for the three: it prints the sha256 of release 1.0's ``6_final.odb`` and of the ECO's copy and passes only when ``cmp`` finds them equal. A missing or empty file fails.
-
-``make eco-top-frozen-bad`` runs it on the partition's pair, release 1.0's ``6_final.odb`` and the ECO's, which differ by the busy register, and must fail.
-
-What it leaves out: the top's GDS, which is merged again with the ECO's partition and which sign-off's DRC and LVS judge.
 
 Drop at the top
 ---------------

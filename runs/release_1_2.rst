@@ -71,6 +71,7 @@ own layout checks                               01:59         39 min
 ``triglav_rbn`` sign-off (``-j 6``)             02:22         23 min
 ``flat-timing``, ``ir-levels``,                 02:24         2 min
 ``flat-crossings-bad``
+``make handoff`` (top views, 30 items)          02:26         2 min
 =============================================== ============= =========
 
 The ECO rounds ran twice from the routed database before this, once to the first ``EST-0104`` stop and once to the second.
@@ -157,4 +158,4 @@ What failed or went unchecked
 - The stricter antenna deck fails two gates inside the partition (above). The fix is a diode on each net and another routing round of the partition, followed by both sign-off runs, and was left for the next release.
 - The top is not signed off while its two ``tool:`` drop rows stand.
 - No clean clone ran ``make signoff`` for this release, so the stage keys' repeatability at 8 threads rests on the release 1.0 and 1.1 runs.
-- The other bad cases of the own checks (``scan-flush-bad``, ``power-sim-bad``, ``check-layout-bad``, ``flat-timing-bad``, ``ir-levels-bad``, ``antenna-strict-bad``, ``views-top-bad``, ``handoff-bad``) were not run on this build.
+- The bad cases of the own checks were run on this build after the hand-off, and each failed its check as it must: ``power-sim-bad`` (51 s), ``check-layout-bad`` (94 s), ``flat-timing-bad`` (43 s), ``ir-levels-bad``, ``views-top-bad``, ``handoff-bad`` (114 s), ``antenna-strict-bad`` and ``check-floorplan-bad``. ``scan-flush-bad`` stopped when called alone, since the top's chains then come from no report (``FAIL chain 0: in no report``), and passed with ``TOP_CHAINS`` set to the top's ``scan_chains.rpt``, as ``make signoff`` sets it for the clean run.
