@@ -73,7 +73,7 @@ The project needs the machine's `signoff` command, which is its sign-off; OpenRO
 
 ## Hand-off files
 
-`make handoff` writes the hand-off set of both levels from the ECO's final databases (release 1.1's) into `build/handoff/LEVEL/`, with `build/handoff/manifest.tsv` listing every item, its size, checksum and source. It fails on a missing, empty or unread item. The integration notes (`doc/integration.rst`) say how the chip uses them.
+`make handoff` writes the hand-off set from the final databases of both levels into `build/handoff/LEVEL/`, with `build/handoff/manifest.tsv` listing every item, its size, checksum and source. It fails on a missing, empty or unread item. The integration notes (`doc/integration.rst`) say how the chip uses them.
 
 | File | rbn_core | triglav_rbn |
 |---|---|---|
@@ -101,7 +101,7 @@ Antenna
 
 Margin
 - The partition's setup margin at slow is 62 ps, register to register at the lane's taps. The tap chain crosses every bank slice, and the flow's second ECO round left one tap at -0.368 ns after its reroute, which a third round fixed by sizing one cell (`runs/release_1_2.rst`). `runs/closure.rst` lists what limits the margin and what would be tried next.
-- Hold at fast is 29 ps in the partition, against the ECO's repair target of 30 ps, and 75 ps at the top in scan_shift, on the switch request register at the end of the shell's chain 0.
+- Hold at fast is 29 ps in the partition, against the ECO round's hold target of 30 ps, and 75 ps at the top in scan_shift, on the switch request register at the end of the shell's chain 0.
 
 ECO
 - The ECO round buffers a driver that has no stronger cell, and judges that net again only after the next extraction. A net buffered in the last round is judged by sign-off alone.
