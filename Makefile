@@ -352,13 +352,23 @@ ir-levels-bad:
 # The kit's antenna deck with a diode counted only from the metal step that
 # joins it to the gate, run on the top's GDS, which holds the partition's
 # layout too. It takes about an hour on one thread.
-.PHONY: antenna-strict antenna-strict-bad
+.PHONY: antenna-strict antenna-strict-bad antenna-pins
 ANTENNA_GDS ?= $(call results,triglav_rbn)/6_final.gds
 ANTENNA_TOPCELL ?= triglav_rbn
 ANTENNA_OUT ?= build/own/antenna
 
 antenna-strict:
 	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOPCELL) $(ANTENNA_OUT)
+
+# The partition's gates in antenna-strict's report, traced in its GDS to
+# their cell pins and added to the diode stage's list. Entries stay, so the
+# list survives a run on a layout that has the diodes.
+antenna-pins:
+	$(PYTHON_EXE) scripts/antenna_trace.py $(ANTENNA_OUT)/antenna.txt \
+	  $(call results,rbn_core)/6_final.gds rbn_core > $(ANTENNA_OUT)/traced.txt
+	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_pins.tcl RUN_LOG_NAME_STEM=antenna_pins \
+	  ANTENNA_ODB=$(call results,rbn_core)/6_final.odb TRACE_FILE=$(CURDIR)/$(ANTENNA_OUT)/traced.txt \
+	  PINS_FILE=$(CURDIR)/flow/rbn_core/diode_pins.txt
 
 # Run after antenna-strict: its markers raised by a quarter must fail.
 antenna-strict-bad:

@@ -14,7 +14,7 @@ CORE = $(call orfs,rbn_core)
 TOP = $(call orfs,triglav_rbn)
 include flow/stage.mk
 
-.PHONY: core top cts-core grt-core route-core eco-core sinks-core eco-last-core gds-core views-core-final picture-core \
+.PHONY: core top cts-core grt-core route-core eco-core sinks-core eco-last-core diodes-core gds-core views-core-final picture-core \
   cts-top grt-top route-top eco-top gds-top picture-top
 
 core: views-core-final picture-core
@@ -88,8 +88,17 @@ eco-last-core: sinks-core
 	$(call stage,rbn_core,eco_last,sinks,$(CORE) $(call eco_last,rbn_core),\
 	  flow/backend/eco.tcl flow/backend/eco_extract.tcl flow/backend/eco_procs.tcl)
 
-gds-core: eco-last-core
-	$(call stage,rbn_core,gds,eco_last,\
+# Gates that the stricter antenna deck finds in the partition get a diode
+# beside their pin, from the list that make antenna-pins writes.
+diodes = run RUN_SCRIPT=$(CURDIR)/flow/backend/diodes.tcl RUN_LOG_NAME_STEM=5_8_diodes \
+  DIODE_PINS=$(CURDIR)/flow/$(1)/diode_pins.txt
+
+diodes-core: eco-last-core
+	$(call stage,rbn_core,diodes,eco_last,$(CORE) $(call diodes,rbn_core),\
+	  flow/backend/diodes.tcl flow/backend/eco_procs.tcl flow/rbn_core/diode_pins.txt)
+
+gds-core: diodes-core
+	$(call stage,rbn_core,gds,diodes,\
 	  $(CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 picture-core: gds-core
