@@ -89,9 +89,12 @@ eco-last-core: sinks-core
 	  flow/backend/eco.tcl flow/backend/eco_extract.tcl flow/backend/eco_procs.tcl)
 
 # Gates that the stricter antenna deck finds in the partition get a diode
-# beside their pin, from the list that make antenna-pins writes.
+# beside their pin, from the list that make antenna-pins writes. The result
+# is extracted again for the log.
 diodes = run RUN_SCRIPT=$(CURDIR)/flow/backend/diodes.tcl RUN_LOG_NAME_STEM=5_8_diodes \
-  DIODE_PINS=$(CURDIR)/flow/$(1)/diode_pins.txt
+    DIODE_PINS=$(CURDIR)/flow/$(1)/diode_pins.txt && \
+  $(call orfs,$(1)) $(eco_extract) RUN_LOG_NAME_STEM=5_8_check ECO_ODB=5_route.odb \
+    ECO_SPEF=$(call eco_spef,$(1),5_8_diodes)
 
 diodes-core: eco-last-core
 	$(call stage,rbn_core,diodes,eco_last,$(CORE) $(call diodes,rbn_core),\
