@@ -370,12 +370,19 @@ antenna-pins:
 	  ANTENNA_ODB=$(call results,rbn_core)/6_final.odb TRACE_FILE=$(CURDIR)/$(ANTENNA_OUT)/traced.txt \
 	  PINS_FILE=$(CURDIR)/flow/rbn_core/diode_pins.txt
 
-# Run after antenna-strict: its markers raised by a quarter must fail.
+# The reader must fail release 1.2's report, which has two gates over 220,
+# and the same report with every value raised by a quarter, which has four.
+# A report of a clean layout has no marker to raise.
+ANTENNA_CASE = tests/cases/antenna_release_1_2.lyrdb
+
 antenna-strict-bad:
-	awk -f tests/cases/antenna_ratio_raised.awk $(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/raised.lyrdb
-	! cmp -s $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/raised.lyrdb
+	@mkdir -p $(ANTENNA_OUT)
+	! python3 scripts/antenna_report.py $(ANTENNA_CASE) > $(ANTENNA_OUT)/case.txt
+	test "$$(grep -c '^FAIL gate ' $(ANTENNA_OUT)/case.txt)" = 2
+	awk -f tests/cases/antenna_ratio_raised.awk $(ANTENNA_CASE) > $(ANTENNA_OUT)/raised.lyrdb
+	! cmp -s $(ANTENNA_CASE) $(ANTENNA_OUT)/raised.lyrdb
 	! python3 scripts/antenna_report.py $(ANTENNA_OUT)/raised.lyrdb > $(ANTENNA_OUT)/raised.txt
-	grep '^FAIL gate ' $(ANTENNA_OUT)/raised.txt
+	test "$$(grep -c '^FAIL gate ' $(ANTENNA_OUT)/raised.txt)" = 4
 	grep -q '^FAIL antenna: ' $(ANTENNA_OUT)/raised.txt
 
 # TOP VIEWS

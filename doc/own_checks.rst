@@ -300,7 +300,7 @@ Stricter antenna deck
 
 The kit's antenna deck credits a protection diode to a gate's net at every metal step once any metal joins them, so a gate whose lower metal is charged before a higher metal reaches the diode passes. Sign-off's antenna check passes those too. ``scripts/antenna_strict.sh`` copies the kit's deck with three edits: the diode flag is 0 on every net, each metal and via step's ratio counts as 0 where that step's wires already join a diode of more than 0.16 um2 to the gate, and the deck's folder is named. It stops when an edit is not made exactly once, since the kit's deck would then have changed. KLayout runs the copy on the top's GDS, which holds the partition's layout as well (33 minutes on release 1.2's GDS, with KLayout's 15 threads in tiling mode).
 
-``scripts/antenna_report.py`` reads the report. A gate over the limit of a cumulative metal rule without a diode (``Ant.b``, 200) stands up to 1.1 times that limit, the margin that the sign-off command's notes on this kit allow for this deck, and is listed with its ratio and the lowest metal over the limit. A higher ratio, a marker of any other rule, a report that lacks one of the deck's 31 rules, or a marker without its ratio fails. ``make antenna-strict-bad`` raises every value of every marker by a quarter (``tests/cases/antenna_ratio_raised.awk``) and must fail; it needs a report with at least one marker.
+``scripts/antenna_report.py`` reads the report. A gate over the limit of a cumulative metal rule without a diode (``Ant.b``, 200) stands up to 1.1 times that limit, the margin that the sign-off command's notes on this kit allow for this deck, and is listed with its ratio and the lowest metal over the limit. A higher ratio, a marker of any other rule, a report that lacks one of the deck's 31 rules, or a marker without its ratio fails. ``make antenna-strict-bad`` reads release 1.2's report (``tests/cases/antenna_release_1_2.lyrdb``), which must fail with two gates at 235.3, and the same report with every value of every marker raised by a quarter (``tests/cases/antenna_ratio_raised.awk``), which must fail with all four gates. A report of a clean layout has no marker to raise, so the case is a kept report.
 
 Gates that the report lists inside the partition are mended in the flow. ``make antenna-pins`` traces each of them in the partition's GDS (``scripts/antenna_trace.py``) from its poly up through the metal stack, finds the cell pin whose shapes the trace reaches on the partition's final database (``flow/scripts/antenna_pins.tcl``), and adds that pin to ``flow/rbn_core/diode_pins.txt``. The flow's stage ``diodes``, after the last ECO round, puts an ``sg13g2_antennanp`` beside each listed pin and routes its net again. Entries stay in the list, since the diodes take their gates off later reports. A pin that is no longer in the database stops the stage.
 
