@@ -13,19 +13,19 @@ rbn_core,bench_steady_end_ns,543524
 rbn_core,bench_steady_start_ns,334841
 rbn_core,bench_sustained_stall_cycles,0
 rbn_core,bench_timeout_request_cycles,41
-rbn_core,cell_area_um2,931635
+rbn_core,cell_area_um2,931656
 rbn_core,core_area_um2,1.2492e+07
 rbn_core,die_area_um2,1.25453e+07
 rbn_core,excepted_endpoints,25004
 rbn_core,exceptions,21
-rbn_core,hold_slack_ns,0.029395
+rbn_core,hold_slack_ns,0.028629
 rbn_core,max_delays_ns,92.111
 rbn_core,period_ns,11.111
-rbn_core,power_mw,76.6893
-rbn_core,setup_slack_ns,0.062492
+rbn_core,power_mw,76.6872
+rbn_core,setup_slack_ns,0.062459
 rbn_core,synth_cells,36498
 rbn_core,timed_endpoints,67609
-rbn_core,wire_length_um,4.2778e+06
+rbn_core,wire_length_um,4.27775e+06
 rbn_core-eco,bench_bist_march_us,244
 rbn_core-eco,bench_bridge_wait_states,8
 rbn_core-eco,bench_bypass_latency_cycles,3
@@ -67,19 +67,19 @@ triglav_rbn,bench_steady_end_ns,543524
 triglav_rbn,bench_steady_start_ns,334841
 triglav_rbn,bench_sustained_stall_cycles,0
 triglav_rbn,bench_timeout_request_cycles,41
-triglav_rbn,cell_area_um2,84620
+triglav_rbn,cell_area_um2,86292.9
 triglav_rbn,core_area_um2,1.32746e+07
 triglav_rbn,die_area_um2,1.33549e+07
 triglav_rbn,excepted_endpoints,2568
 triglav_rbn,exceptions,36
-triglav_rbn,hold_slack_ns,0.074603
+triglav_rbn,hold_slack_ns,0.108202
 triglav_rbn,max_delays_ns,94.444
 triglav_rbn,period_ns,11.111
-triglav_rbn,power_mw,82.8107
-triglav_rbn,setup_slack_ns,1.80228
+triglav_rbn,power_mw,83.246
+triglav_rbn,setup_slack_ns,1.48295
 triglav_rbn,synth_cells,3531
 triglav_rbn,timed_endpoints,7439
-triglav_rbn,wire_length_um,463551
+triglav_rbn,wire_length_um,466178
 triglav_rbn-eco,bench_bist_march_us,244
 triglav_rbn-eco,bench_bridge_wait_states,8
 triglav_rbn-eco,bench_bypass_latency_cycles,3
