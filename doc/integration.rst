@@ -52,43 +52,43 @@ The block has three supplies at 1.2 V:
 
 Each tap is a landing on a TopMetal1 stripe for the chip's TopVia2. ``flow/triglav_rbn/power_sources.toml`` gives the positions in die coordinates, and sign-off and ``make ir-levels`` feed each tap as a 10 um square centred there.
 
-The currents are those of the sustained workload (bench ``+test=workload``) at the typical corner, 76.69 mW in ``rbn_core`` and 6.12 mW in the shell. Each is the current through the edge of the tap's 10 um square in a solved grid, and the taps of each net add up to its power over 1.2 V. VDD and the shell's share of VSS come from ``make ir-levels`` on the top's metal. The partition's VDD_SW and VSS come from its own sign-off run and are added at the top's tap that lands on each of its taps. The grid is linear, so every current scales by 1.25 at 1.25 times the workload. ``make handoff`` writes this table (``build/handoff/triglav_rbn/triglav_rbn_ir.rst``, rows ``shell+core``), and the figures are those of the release 1.2 build (``runs/release_1_2.rst``).
+The currents are those of the sustained workload (bench ``+test=workload``) at the typical corner, 76.69 mW in ``rbn_core`` and 6.56 mW in the shell. Each is the current through the edge of the tap's 10 um square in a solved grid, and the taps of each net add up to its power over 1.2 V. VDD and the shell's share of VSS come from ``make ir-levels`` on the top's metal. The partition's VDD_SW and VSS come from its own sign-off run and are added at the top's tap that lands on each of its taps. The grid is linear, so every current scales by 1.25 at 1.25 times the workload. ``make handoff`` writes this table (``build/handoff/triglav_rbn/triglav_rbn_ir.rst``, rows ``shell+core``), and the figures are those of the release 1.3 build (``runs/release_1_3.rst``).
 
 ======== ===== ======================= ========================= ============== ===============
 Net      Tap   Position x, y (um)      Lands on                  Workload (mA)  1.25 times (mA)
 ======== ===== ======================= ========================= ============== ===============
-VDD      1     124.84, 910.19          shell VDD stripe          4.722          5.902
-VDD      2     1,144.84, 1,800.38      band                      0.379          0.473
+VDD      1     124.84, 910.19          shell VDD stripe          5.054          6.317
+VDD      2     1,144.84, 1,800.38      band                      0.412          0.515
 VDD      3     2,944.84, 1,800.38      band                      0.001          0.001
 VDD      4     4,684.84, 1,800.38      band                      under 0.001    under 0.001
 VDD      5     6,484.84, 1,800.38      band                      under 0.001    under 0.001
-VSS      1     154.84, 910.19          shell VSS stripe          3.332          4.165
-VSS      2     1,194.92, 1,760.38      partition VSS stripe      15.197         18.996
-VSS      3     2,934.92, 1,760.38      partition VSS stripe      16.745         20.932
-VSS      4     4,674.92, 1,760.38      partition VSS stripe      16.789         20.986
-VSS      5     6,474.92, 1,760.38      partition VSS stripe      16.956         21.195
+VSS      1     154.84, 910.19          shell VSS stripe          3.547          4.434
+VSS      2     1,194.92, 1,760.38      partition VSS stripe      15.234         19.043
+VSS      3     2,934.92, 1,760.38      partition VSS stripe      16.783         20.978
+VSS      4     4,674.92, 1,760.38      partition VSS stripe      16.826         21.033
+VSS      5     6,474.92, 1,760.38      partition VSS stripe      16.993         21.241
 VDD_SW   1     1,164.92, 20.00         partition VDD_SW stripe   14.573         18.216
 VDD_SW   2     2,904.92, 20.00         partition VDD_SW stripe   16.377         20.471
-VDD_SW   3     4,704.92, 20.00         partition VDD_SW stripe   16.436         20.544
+VDD_SW   3     4,704.92, 20.00         partition VDD_SW stripe   16.435         20.544
 VDD_SW   4     6,444.92, 20.00         partition VDD_SW stripe   16.516         20.645
 ======== ===== ======================= ========================= ============== ===============
 
-VDD carries 5.10 mA in all, VDD_SW 63.90 mA and VSS 69.02 mA. The figures leave out the current that the VSS join carries between the levels at the partition's west edge, since each level's grid was solved alone. The VDD_SW pads are sized from 79.88 mA at 1.25 times the workload.
+VDD carries 5.47 mA in all, VDD_SW 63.90 mA and VSS 69.38 mA. The figures leave out the current that the VSS join carries between the levels at the partition's west edge, since each level's grid was solved alone. The VDD_SW pads are sized from 79.88 mA at 1.25 times the workload.
 
 Drop
 ~~~~
 
-The limit is 2% at 1.25 times the workload's power, which is 1.6% at its power (Specification, section Power grid). The drops of the two levels add, so the limit is shared out as ``ir_drop_pct`` of ``signoff/rbn_core.limits.toml`` (1.2%) and ``signoff/triglav_rbn.limits.toml`` (0.4%). All drops are taken from the taps, so the chip's own drop up to each tap comes on top of them, in the chip's budget. The figures are those of the release 1.2 build (``runs/release_1_2.rst``), as ``make handoff`` writes them into ``LEVEL_ir.rst``.
+The limit is 2% at 1.25 times the workload's power, which is 1.6% at its power (Specification, section Power grid). The drops of the two levels add, so the limit is shared out as ``ir_drop_pct`` of ``signoff/rbn_core.limits.toml`` (1.2%) and ``signoff/triglav_rbn.limits.toml`` (0.4%). All drops are taken from the taps, so the chip's own drop up to each tap comes on top of them, in the chip's budget. The figures are those of the release 1.3 build (``runs/release_1_3.rst``), as ``make handoff`` writes them into ``LEVEL_ir.rst``.
 
 ============= ======= ======== ============== ============== =============================================
 Level         Limit   VDD      VDD_SW         VSS            Measured by
 ============= ======= ======== ============== ============== =============================================
 rbn_core      1.2%             0.681%         0.716%         sign-off of ``rbn_core`` (passed)
-triglav_rbn   0.4%    0.272%   2.434%         1.644%         sign-off of the top, VDD_SW and VSS under ``tool:`` rows
-triglav_rbn   0.4%    0.272%   0.000%         0.215%         ``make ir-levels``
+triglav_rbn   0.4%    0.278%   2.434%         1.649%         sign-off of the top, VDD_SW and VSS under ``tool:`` rows
+triglav_rbn   0.4%    0.278%   0.000%         0.204%         ``make ir-levels``
 ============= ======= ======== ============== ============== =============================================
 
-The two levels' drops add up to 0.68% on VDD_SW and 0.93% on VSS, within the 1.6% (``make ir-levels``).
+The two levels' drops add up to 0.68% on VDD_SW and 0.92% on VSS, within the 1.6% (``make ir-levels``).
 
 The top's sign-off draws the partition's whole current at one node, joined to the middle of each of the partition's pin shapes, so each tap's current runs half the partition's height along one partition stripe. That stripe is the partition's own grid, which its own run measures from the same taps. The two items stand in ``signoff/pending`` as ``tool:`` rows (``triglav_rbn:ir:drop/VDD_SW`` and ``triglav_rbn:ir:drop/VSS``), and ``make ir-levels`` stands in for them with the drop in the top's own metal (Netlist simulation checks, section Drop at the top). It leaves out the current that the VSS join carries between the levels.
 
@@ -132,18 +132,18 @@ tck        50           50                  1.0 ns               0.05 ns
 
 The constraints declare no clock groups. Every crossing is bounded by a ``set_max_delay`` that ignores clock latency, with its hold check false. A chip that times the block flat must keep these bounds, and must not declare the three clocks asynchronous with ``set_clock_groups``, which would leave the crossings unchecked.
 
-The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction of both levels (``make flat-timing`` on the release 1.2 build, ``runs/release_1_2.rst``), in ns:
+The core's ``core_clk`` passes one clock gate in the shell, so the chip sees only the three clock ports. Insertion delay from each port to the block's sinks, without OCV derates, timed flat on the final netlists and sign-off's extraction of both levels (``make flat-timing`` on the release 1.3 build, ``runs/release_1_3.rst``), in ns:
 
 ========== ======================= ======================= =========================== ===========================
 Clock      Slow min / mean / max   Fast min / mean / max   Port registers, slow mean   Port registers, fast mean
 ========== ======================= ======================= =========================== ===========================
-core_clk   4.048 / 4.746 / 5.467   1.872 / 2.163 / 2.442   4.743 (s_axis), 4.731       2.118 (s_axis), 2.114
+core_clk   4.056 / 4.757 / 5.474   1.876 / 2.168 / 2.445   4.816 (s_axis), 4.799       2.152 (s_axis), 2.147
                                                            (m_axis)                    (m_axis)
-hclk       0.494 / 0.501 / 0.508   0.204 / 0.212 / 0.218   0.501 (ahb)                 0.211 (ahb)
-tck        2.708 / 2.873 / 2.943   1.269 / 1.341 / 1.374   2.872 (ijtag)               1.341 (ijtag)
+hclk       0.496 / 0.500 / 0.510   0.207 / 0.211 / 0.219   0.500 (ahb)                 0.211 (ahb)
+tck        2.705 / 2.870 / 2.936   1.268 / 1.340 / 1.374   2.869 (ijtag)               1.341 (ijtag)
 ========== ======================= ======================= =========================== ===========================
 
-The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` they do not describe the registers behind the partition's clock pin. For ``core_clk`` both arcs hold 0.581 ns for a rising edge at slow, less than the 0.763 ns at which flat timing reaches the first cell in the partition. For ``tck`` the minimum arc holds 0.236 ns at slow, and the maximum arc 2.776 ns at slow but 0.109 ns at fast, against the 2.708 to 2.943 ns and 1.269 to 1.374 ns above (``triglav_rbn_slow.lib`` and ``triglav_rbn_fast.lib`` of ``make handoff``). We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
+The spread of ``core_clk`` comes from the partition's banks, whose clock pins are its earliest sinks and whose interface registers sit on a late branch (Specification, section Clock trees). Each port is driven by ``sg13g2_buf_4`` in these figures, as in the constraints. The chip balances its own registers that talk to a port against that port's registers. The timing views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for each clock port, but for ``core_clk`` and ``tck`` they do not describe the registers behind the partition's clock pin. For ``core_clk`` both arcs hold 0.584 ns for a rising edge at slow, less than the 0.770 ns at which flat timing reaches the first cell in the partition. For ``tck`` the minimum arc holds 0.236 ns at slow, and the maximum arc 2.771 ns at slow but 0.109 ns at fast, against the 2.705 to 2.936 ns and 1.268 to 1.374 ns above (``triglav_rbn_slow.lib`` and ``triglav_rbn_fast.lib`` of ``make handoff``). We did not find why ``write_timing_model`` writes them so. The chip must take the figures above instead of those arcs.
 
 Resets
 ~~~~~~
@@ -283,11 +283,11 @@ The top's Liberty views (``triglav_rbn_slow.lib``, ``triglav_rbn_typ.lib`` and `
 What the views leave out:
 
 - The constraints' 5% OCV derates. The chip applies its own to the block's arcs. On the build of ``runs/top_join.rst``, against derated flat timing, the views read up to 0.49 ns optimistic for setup and 0.42 ns for hold at slow on the ``core_clk`` stream ports.
-- A separate early delay on each output arc. An output carries its late clock-to-output only, so a hold check at the chip's capturing register reads optimistic (``ahb_hrdata[0]`` on the same build: 3.010 ns from the view against 1.366 ns flat at slow). The chip checks hold on the block's outputs flat, or with that margin.
+- A separate early delay on each output arc. An output carries its late clock-to-output only, so a hold check at the chip's capturing register reads optimistic (``ahb_hrdata[0]`` on the release 1.2 build: 3.010 ns from the view against 1.366 ns flat at slow). The chip checks hold on the block's outputs flat, or with that margin.
 - The registers behind the partition's clock pin, which the clock tree arcs of ``core_clk`` and ``tck`` do not describe (Clocks and resets above).
 - ``test_mode``, ``scan_en`` and the unread ``ahb_htrans[0]``, which have no arcs in ``func_on``. ``scan_in`` has setup arcs and ``scan_out`` clock-to-output arcs from their bounds only, and the reset ports and ``pwr_sw_ack`` have setup arcs only.
 
-Each mode's SDC names one reference register per clock for its port budgets at every corner, where sign-off picks one for each corner. The port registers of each clock lie within 0.038 ns of their mean at slow (sign-off's port skew), so the choice moves a budget by no more than that.
+Each mode's SDC names one reference register per clock for its port budgets at every corner, where sign-off picks one for each corner. The port registers of each clock lie within 0.040 ns of their mean at slow (sign-off's port skew), so the choice moves a budget by no more than that.
 
 Files
 -----

@@ -212,34 +212,34 @@ Each clock enters at its port on the west edge. ``hclk`` stays in the shell. ``c
 - The shell's clock gate (``sg13g2_slgcp_1``, the kit's only size) would drive the partition's clock pin, 0.15 pF, at a slew of 1.09 ns at slow, while the partition's views are written with an ideal edge at that pin. A ``sg13g2_buf_16`` beside the gate drives the pin.
 - The partition's views stage writes its mean arrival at each corner beside the views. Once the top's tree is built, delay buffers come off the shell's branch until the shell's mean arrival at slow is within 0.05 ns of the partition's.
 
-For the gap that flat timing can still show, the flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.2 ns (``constraints/triglav_rbn.sdc``). In ``func_on`` the top's own sign-off, which times the partition by its views, has 1.802 ns of setup margin at slow and 0.139 ns of hold margin at fast. Timed flat, the block has 0.062 ns of setup margin at slow and 0.029 ns of hold margin at fast, the same as the partition's own sign-off (``runs/release_1_2.rst``).
+For the gap that flat timing can still show, the flow repairs hold at the stream, 1687 and scan inputs against a minimum delay of -0.2 ns (``constraints/triglav_rbn.sdc``). In ``func_on`` the top's own sign-off, which times the partition by its views, has 1.483 ns of setup margin at slow and 0.134 ns of hold margin at fast. Timed flat, the block has 0.062 ns of setup margin at slow and 0.029 ns of hold margin at fast, the same as the partition's own sign-off (``runs/release_1_3.rst``).
 
-The arrivals below are from the block's clock port to each sink, without OCV derates, on the final netlists and sign-off's extraction of both levels, timed flat (``make flat-timing`` on the release 1.2 build, ``runs/release_1_2.rst``). The partition's figures in parentheses count from the first cell on its own clock pin, as its views do. All figures are in ns.
+The arrivals below are from the block's clock port to each sink, without OCV derates, on the final netlists and sign-off's extraction of both levels, timed flat (``make flat-timing`` on the release 1.3 build, ``runs/release_1_3.rst``). The partition's figures in parentheses count from the first cell on its own clock pin, as its views do. All figures are in ns.
 
 ======== ============ ===== ======================= ========= ======================= =========
 Clock    Sinks        Count Slow min / mean / max   Slow skew Fast min / mean / max   Fast skew
 ======== ============ ===== ======================= ========= ======================= =========
-core_clk shell        429   4.590 / 4.738 / 4.778   0.188     2.056 / 2.116 / 2.146   0.089
-core_clk partition    7,410 4.048 / 4.747 / 5.467   1.419     1.872 / 2.166 / 2.442   0.570
-         from its pin       (3.285 / 3.984 / 4.704)           (1.526 / 1.819 / 2.096)
-core_clk both levels  7,839 4.048 / 4.746 / 5.467   1.419     1.872 / 2.163 / 2.442   0.570
-hclk     shell        155   0.494 / 0.501 / 0.508   0.014     0.204 / 0.212 / 0.218   0.014
-tck      shell        9     2.940 / 2.941 / 2.943   0.003     1.305 / 1.306 / 1.307   0.002
-tck      partition    326   2.708 / 2.871 / 2.937   0.229     1.269 / 1.342 / 1.374   0.106
+core_clk shell        429   4.653 / 4.807 / 4.844   0.191     2.078 / 2.149 / 2.167   0.089
+core_clk partition    7,410 4.056 / 4.754 / 5.474   1.419     1.876 / 2.169 / 2.445   0.570
+         from its pin       (3.286 / 3.984 / 4.705)           (1.526 / 1.820 / 2.096)
+core_clk both levels  7,839 4.056 / 4.757 / 5.474   1.419     1.876 / 2.168 / 2.445   0.570
+hclk     shell        155   0.496 / 0.500 / 0.510   0.015     0.207 / 0.211 / 0.219   0.012
+tck      shell        9     2.934 / 2.935 / 2.936   0.002     1.303 / 1.304 / 1.304   0.002
+tck      partition    326   2.705 / 2.869 / 2.934   0.229     1.268 / 1.341 / 1.374   0.106
          from its pin       (2.277 / 2.440 / 2.505)           (1.073 / 1.146 / 1.179)
-tck      both levels  335   2.708 / 2.873 / 2.943   0.235     1.269 / 1.341 / 1.374   0.106
+tck      both levels  335   2.705 / 2.870 / 2.936   0.231     1.268 / 1.340 / 1.374   0.106
 ======== ============ ===== ======================= ========= ======================= =========
 
-The partition's ``core_clk`` sinks include the banks' clock pins, which are the earliest, and the late branches, which are the latest, so its spread is by design. Without the banks and their branches its mean is 4.583 ns at slow. On ``core_clk`` the shell's mean stands 0.009 ns ahead of the partition's at slow and 0.050 ns ahead at fast. On ``tck`` it stands 0.070 ns behind at slow and 0.036 ns ahead at fast. The partition's means from its own pin at slow (3.984 ns on ``core_clk`` and 2.440 ns on ``tck``) lie within 0.013 ns of the 3.987 and 2.453 ns that its views stage wrote (``rbn_core_slow_latency.txt``), so the views and the block agree.
+The partition's ``core_clk`` sinks include the banks' clock pins, which are the earliest, and the late branches, which are the latest, so its spread is by design. Without the banks and their branches its mean is 4.590 ns at slow. On ``core_clk`` the shell's mean stands 0.053 ns behind the partition's at slow and 0.020 ns ahead at fast. The flow balances the two means at slow to 0.05 ns on its own parasitics after the tree, so the extracted gap is 3 ps over that target. On ``tck`` the shell stands 0.067 ns behind at slow and 0.038 ns ahead at fast. The partition's means from its own pin at slow (3.984 ns on ``core_clk`` and 2.440 ns on ``tck``) lie within 0.013 ns of the 3.987 and 2.453 ns that its views stage wrote (``rbn_core_slow_latency.txt``), so the views and the block agree.
 
 Skew among the port registers of each interface:
 
 =========== =========== ======= =========== ===========
 Interface   Clock       Count   Slow (ns)   Fast (ns)
 =========== =========== ======= =========== ===========
-s_axis      core_clk    165     0.056       0.044
-m_axis      core_clk    165     0.053       0.038
-ahb         hclk        110     0.014       0.014
+s_axis      core_clk    165     0.044       0.023
+m_axis      core_clk    165     0.064       0.038
+ahb         hclk        110     0.014       0.011
 ijtag       tck         230     0.235       0.106
 =========== =========== ======= =========== ===========
 
@@ -249,21 +249,21 @@ The 1687 registers lie in both levels, and their skew is nearly all the partitio
 Bank   ``A_CLK`` at slow  Registers after it   Registers after it
                           at slow              at fast
 ====== ================== ==================== ====================
-0      4.274              0.784 to 0.846       0.328 to 0.362
-1      4.276              0.764 to 0.814       0.319 to 0.361
-2      4.049              0.813 to 0.844       0.338 to 0.367
-3      4.115              0.520 to 0.558       0.234 to 0.263
-4      4.506              0.228 to 0.275       0.123 to 0.171
-5      4.565              0.707 to 0.748       0.298 to 0.332
-6      4.687              0.751 to 0.780       0.312 to 0.333
-7      4.375              0.917 to 0.938       0.385 to 0.398
-8      4.261              1.017 to 1.060       0.405 to 0.432
-9      4.313              0.727 to 0.759       0.318 to 0.346
-10     4.138              0.692 to 0.746       0.275 to 0.310
-11     4.195              0.607 to 0.675       0.240 to 0.276
+0      4.281              0.784 to 0.846       0.328 to 0.362
+1      4.283              0.764 to 0.814       0.319 to 0.361
+2      4.056              0.813 to 0.844       0.338 to 0.367
+3      4.122              0.519 to 0.558       0.234 to 0.263
+4      4.513              0.228 to 0.275       0.123 to 0.171
+5      4.573              0.707 to 0.748       0.298 to 0.332
+6      4.694              0.751 to 0.780       0.312 to 0.333
+7      4.383              0.917 to 0.938       0.385 to 0.398
+8      4.269              1.017 to 1.060       0.405 to 0.432
+9      4.321              0.727 to 0.759       0.317 to 0.346
+10     4.145              0.692 to 0.746       0.275 to 0.310
+11     4.203              0.607 to 0.675       0.240 to 0.276
 ====== ================== ==================== ====================
 
-Ten banks lie between 0.520 and 0.938 ns at slow, around the planned 0.8 ns. Bank 8 is later, at 1.017 to 1.060 ns, and bank 4 earlier, at 0.228 to 0.275 ns. The partition's sign-off meets setup and hold at every corner on every bank, these two included.
+Ten banks lie between 0.519 and 0.938 ns at slow, around the planned 0.8 ns. Bank 8 is later, at 1.017 to 1.060 ns, and bank 4 earlier, at 0.228 to 0.275 ns. The partition's sign-off meets setup and hold at every corner on every bank, these two included.
 
 Modes
 -----

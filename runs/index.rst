@@ -30,6 +30,8 @@ release_1_1        rbn_core    ECO sign-off +0.064   0.000    +0.030 n/a      0 
 release_1_1        triglav_rbn ECO sign-off +1.569   0.000    +0.126 n/a      0            87,352
 release_1_2        rbn_core    sign-off     +0.062   0.000    +0.029 0        0            931,635
 release_1_2        triglav_rbn sign-off     +1.802   0.000    +0.075 0        0            84,620
+release_1_3        rbn_core    sign-off     +0.062   0.000    +0.029 0        0            931,656
+release_1_3        triglav_rbn sign-off     +1.483   0.000    +0.108 0        0            86,293
 ================== =========== ============ ======== ======== ====== ======== ============ ===============
 
 Records:
@@ -53,6 +55,7 @@ Records:
 - ``eco_reg_busy.rst``: the ECO that registers ``reg_busy`` (release 1.1), its builds, the equivalence failure that moved the register and the fanout failure that changed where its reset and scan enable come from, the flat crossing check, and the whole sign-off runs of both levels on the last build.
 - ``release_1_1.rst``: release 1.1, ``make signoff`` and ``make handoff`` on ``80392e2`` from a clean clone into an empty build folder: stage times, the ECO's sign-off runs of both levels, the own checks, figures beside release 1.0's, the bad cases and the hand-off set. ``release_1_1_manifest.tsv`` is that set's manifest.
 - ``release_1_2.rst``: release 1.2, the three faults of release 1.1 mended in the RTL and both levels laid out again on the development build: the faults and their tests, the flow's ECO round fixes, stage times, both sign-off runs beside release 1.1's, the own checks and what failed. ``release_1_2_manifest.tsv`` is the hand-off set's manifest.
+- ``release_1_3.rst``: release 1.3, release 1.2 with antenna diodes on two nets of the routed partition found by the stricter antenna deck, the top built again on the partition's views: the cause, the diode stage, stage times, both sign-off runs beside release 1.2's and the own checks. ``release_1_3_manifest.tsv`` is the hand-off set's manifest.
 - ``signoff.csv``: figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 
 Open items, by class, with the best figure and the run that gave it:
@@ -60,16 +63,16 @@ Open items, by class, with the best figure and the run that gave it:
 ========= ============================================================================== ====================================
 Class     Item                                                                           Run
 ========= ============================================================================== ====================================
-Tool      top drop on VDD_SW 2.43% and VSS 1.64% in sign-off, with the partition at one  ``clock_balance``, ``release_1_2``
-          node; make ir-levels stands in with VDD 0.272%, VSS 0.215%, VDD_SW 0
-Tool      the top's views: clock tree arcs of ``core_clk`` and ``tck`` hold the          ``clock_balance``, ``release_1_2``
+Tool      top drop on VDD_SW 2.43% and VSS 1.65% in sign-off, with the partition at one  ``clock_balance``, ``release_1_3``
+          node; make ir-levels stands in with VDD 0.278%, VSS 0.204%, VDD_SW 0
+Tool      the top's views: clock tree arcs of ``core_clk`` and ``tck`` hold the          ``clock_balance``, ``release_1_3``
           partition's pin alone; no derates, outputs with their late delay only
-Margin    partition setup +0.062 ns register to register; hold +0.029 ns at fast         ``release_1_2``
+Margin    partition setup +0.062 ns register to register; hold +0.029 ns at fast         ``release_1_3``
 ECO       OpenROAD's EST-0104 on extracted parasitics, worked round with a fresh         ``release_1_2``
           estimate before each repair
-Antenna   two gates at 235.3 in ``make antenna-strict`` (limit 200, stands to 220)       ``release_1_2``
-          on bank 9's pin row inside the partition; the check fails
+Antenna   the partition's diode list comes from a layout without the diodes; a new       ``release_1_3``
+          gate over the limit shows only in ``make antenna-strict``
 Floorplan the bank order runs the tap chain from the hub eastward                        ``closure``
-Mutants   ten survivors; 28 of 30 at each level, 18 and 16 of 20 control mutants         ``release_1_2``
-Release   signed off on the development build, no clean-clone run of make signoff        ``release_1_2``
+Mutants   ten survivors; 28 of 30 at each level, 18 and 16 of 20 control mutants         ``release_1_3``
+Release   signed off on the development build                                            ``release_1_3``
 ========= ============================================================================== ====================================
