@@ -113,6 +113,8 @@ ir-levels           PASS: VDD 0.278%, VSS 0.204%, VDD_SW 0 in the top's own meta
 
 ``antenna-strict-bad`` raised the values of the run's own report until now, and the report of this build has no marker to raise. It now reads release 1.2's report, kept as ``tests/cases/antenna_release_1_2.lyrdb``, which fails with two gates, and that report raised by a quarter, which fails with four.
 
+The bad cases of the own checks were run on this build after the hand-off, and each failed its check as it must: ``power-sim-bad`` (53 s), ``check-layout-bad`` (132 s), ``flat-timing-bad`` (53 s), ``ir-levels-bad`` (17 s), ``views-top-bad``, ``handoff-bad`` (151 s), ``antenna-strict-bad``, ``check-floorplan-bad`` and ``scan-flush-bad`` (123 s, with ``TOP_CHAINS`` set to the top's ``scan_chains.rpt``).
+
 What failed or went unchecked
 -----------------------------
 
