@@ -74,5 +74,6 @@ Antenna   the partition's diode list comes from a layout without the diodes; a n
           gate over the limit shows only in ``make antenna-strict``
 Floorplan the bank order runs the tap chain from the hub eastward                        ``closure``
 Mutants   ten survivors; 28 of 30 at each level, 18 and 16 of 20 control mutants         ``release_1_3``
-Release   signed off on the development build                                            ``release_1_3``
+Release   signed off on the development build; the clean clone's top run failed its      ``release_1_3``
+          record check against release 1.2's recorded setup slack
 ========= ============================================================================== ====================================

@@ -26,7 +26,7 @@ The ``5_8_check`` extraction of this build was started by hand with the stage's 
 How the run went
 ----------------
 
-The run was made on the development build at ``NUM_CORES=8``, in the order of ``make signoff`` with the partition's sign-off beside the top's build, as for release 1.2. Both sign-off runs wrote their figures with ``--record``. Every stage before ``diodes`` printed ``inputs unchanged``. A clean clone of ``d93f615`` started ``make signoff NUM_CORES=8`` beside the run (see What failed or went unchecked).
+The run was made on the development build at ``NUM_CORES=8``, in the order of ``make signoff`` with the partition's sign-off beside the top's build, as for release 1.2. Both sign-off runs wrote their figures with ``--record``. Every stage before ``diodes`` printed ``inputs unchanged``. A clean clone of ``d93f615`` ran ``make signoff NUM_CORES=8`` and ``make handoff`` beside it (Clean clone below).
 
 =============================================== ============= =========
 Stage (24 December, UTC)                        Ended         Took
@@ -115,8 +115,21 @@ ir-levels           PASS: VDD 0.278%, VSS 0.204%, VDD_SW 0 in the top's own meta
 
 The bad cases of the own checks were run on this build after the hand-off, and each failed its check as it must: ``power-sim-bad`` (53 s), ``check-layout-bad`` (132 s), ``flat-timing-bad`` (53 s), ``ir-levels-bad`` (17 s), ``views-top-bad``, ``handoff-bad`` (151 s), ``antenna-strict-bad``, ``check-floorplan-bad`` and ``scan-flush-bad`` (123 s, with ``TOP_CHAINS`` set to the top's ``scan_chains.rpt``).
 
+Clean clone
+-----------
+
+A clean clone of ``d93f615`` with an empty build folder ran ``make signoff NUM_CORES=8`` from 03:58 to 07:59 and then ``make handoff`` (2 min), at low priority beside the run above and CI. It built both levels from synthesis, and its partition took the two diodes from the list (``Listed pins: 2, diodes to add: 2``).
+
+- Every figure of both sign-off runs equals the development build's, but the RTL simulation's time. The flow's check extractions read the same slack (``5_7_check`` and ``5_8_check``: setup 0.062 ns, hold 0.029 ns).
+- ``rbn_core`` ended in SIGNOFF PASS (29 passed, its record check among them).
+- ``triglav_rbn`` ended in SIGNOFF FAIL on its record check alone, besides the two ``tool:`` rows: ``setup_slack_ns`` 1.4829 against the 1.8023 of release 1.2 in the clone's ``runs/signoff.csv`` (within 0.222). The release run wrote the new figure with ``--record`` after ``d93f615``, so ``make signoff`` exited with status 2 here.
+- The own checks passed as on the development build, the stricter antenna deck with no gate over the limit.
+- Of the 30 hand-off items, 22 are byte for byte the development build's. The two GDS files differ only in the dates of their library and cell records, and the six SPEF files only in their ``*DATE`` line.
+
 What failed or went unchecked
 -----------------------------
 
 - The top is not signed off while its two ``tool:`` drop rows stand.
+- The clean clone's top run failed its record check against release 1.2's recorded setup slack, as above.
+- CI: ``.ci/run`` on a clean clone of ``ce6259f`` with an empty HOME passed, 15 passed and 0 failed, in 16 minutes beside the clean clone's sign-off.
 - The list of diode pins comes from a layout without the diodes. A change upstream of the stage that moves those nets can leave a listed diode where it is not needed, or a new gate over the limit, which only ``make antenna-strict`` on the new GDS shows.

@@ -45,7 +45,7 @@ The clock figures are arrivals from the block's ports without OCV derates, on bo
 
 Release 1.3 is commit `d93f615`, the last change to the RTL, constraints and flow. Later commits change the own checks' bad cases, records and documents. It is release 1.2 (commit `3565c91`, `runs/release_1_2.rst`) with antenna diodes on two nets of the routed partition. Release 1.2 mended three faults of release 1.1: `hresetn` dropped `pwr_sw_req` ahead of the clamps, a core reset while `START` was 1 started a march that `START` did not ask for, and an AHB-Lite transfer in the first cycle after `hresetn` was answered OKAY and lost. The bench holds a test of each fault, which fails on release 1.1's RTL and passes on the RTL and final netlists of release 1.2 and 1.3. The stricter antenna deck failed two gates of release 1.2's partition, on a bank address pin whose long Metal3 wire joins its driver only through higher metal. The flow's stage `diodes` now puts a diode beside each pin that `make antenna-pins` lists from that deck's report, and the top was built again on the partition's new views (`runs/release_1_3.rst`).
 
-The release run is the development build: the partition's stages from `diodes` on, then the partition's sign-off beside the top's build, the own checks, the top's sign-off, flat timing, the top's drop and the flat crossing check's bad case, in the order of `make signoff` but for the partition's run, which started beside the top's build, and `make handoff`. Both sign-off runs wrote their figures with `--record`.
+The release run is the development build: the partition's stages from `diodes` on, then the partition's sign-off beside the top's build, the own checks, the top's sign-off, flat timing, the top's drop and the flat crossing check's bad case, in the order of `make signoff` but for the partition's run, which started beside the top's build, and `make handoff`. Both sign-off runs wrote their figures with `--record`. A clean clone of `d93f615` with an empty build folder ran `make signoff NUM_CORES=8` and `make handoff` beside it and gave the same figures and hand-off files, but for the dates inside the GDS and SPEF files. Its top run failed the record check alone, since the clone's `runs/signoff.csv` still held release 1.2's setup figure (`runs/release_1_3.rst`, section Clean clone).
 
 `rbn_core` is signed off: `signoff run signoff/rbn_core.toml` ends in SIGNOFF PASS (28 checks).
 
@@ -59,7 +59,7 @@ The outline comes from the routed cell area of the first pass (`runs/first_pass.
 
     make test
 
-It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone with an empty HOME took 14 minutes on this machine (15 cores, commit `3565c91`, at low priority beside a sign-off run).
+It runs the lock, design and bench checks of `signoff` at both levels, the coverage and mutant checks at both levels, the bench's power-switch check on the sequencer fault of `tests/cases/sequencer_stale_ack.sed` (`make bench-bad`), `rbn_core`'s flow through global placement with the flow checks and their bad input, `signoff run --early` at both levels, and the floorplan and scan check with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`; a clean clone with an empty HOME took 16 minutes on this machine (15 cores, commit `ce6259f`, at low priority beside a sign-off run).
 
 Other targets: `make synth`, `make place-core`, `make views-core`, `make place-top`, `make model` (the scheduler study), the own checks `make scan-flush`, `make power-sim`, `make check-layout`, `make flat-crossings`, `make flat-timing` (with the clock tree figures), `make ir-levels` and `make antenna-strict` (about 40 minutes on the top's GDS, with `make antenna-pins` to list the partition's pins that need a diode), and the hand-off targets `make views-top` and `make handoff`. Each check has a `-bad` target that must fail.
 
@@ -114,7 +114,7 @@ Mutants
 - Mutants that survive the bench (both bars are met, and each was read for a test that could catch it). The same ten classes survived in release 1.3's runs: `ahb_hrdata` outside a read data phase, which AHB-Lite leaves undefined; the core clock enable's synchronizer, whose only effects are the gated clock running during the core's reset and a ready one cycle later, at a time that the specification does not fix; a lane's tap return stage (one at each level), which needs two cycles between a sample's first and last grant, and the writer never blocks one bank two cycles running with one lane; the BIST engine's wind-down counter; the core registers' read data following the register after the acknowledge, within the same transfer; the packer's view count wrapping at 2048, which takes 2048 views (about 140 ms of simulation); the writer's error length without reset, which is loaded on the first edge while the core is still in reset; a bank's read column taken without a hit, which only a second lane would use; and the BIST fail flag, which no bench run can set since the kit's macro model has no fault. A thirteenth bench run with a stuck-at-0 cell bound into each bank's model caught the last one after release 1.0 (`runs/release_1_0.rst`, section After the release), but sign-off's design check fails a bench that reaches inside the design or has more than twelve runs, so it was taken out.
 
 Release run
-- Release 1.3 was signed off on the development build, and `make handoff` ran on the same build.
+- Release 1.3 was signed off on the development build, with a clean clone's `make signoff` beside it, which ended in status 2 on the top's record check (see Status).
 - Its check extraction after the diode stage (`5_8_check`) was run by hand with the stage's arguments and then added to the stage's recipe (`runs/release_1_3.rst`).
 
 Limits and kit
